@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A second reading of the plan added DR-13. Each row gives
+the failing case, the fix now in the specification, and the test or run that
+covers it.
+
+The review found these sound as planned: the fixed-point ranges (79-bit
+numerator, b within 18 bits, accumulators below 2^37), the V2 and V3 overwrite
+order in the 16 and 32-cycle slots, the 9-stage coefficient loop, about 12,500
+cycles per detection at 8 lanes, 14,767 um^2 of macros, the pin counts per
+edge, the SRAM read path and the single port register at each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A 70 x 84 um pair tile leaves 3,070 um^2 for two lanes with about
+       1,700 um^2 of cells and 2,600 flops, 55% before the clock tree and
+       60 to 70% after repair, in the region where the register file, its
+       read multiplexers and the lanes contend for tracks.
+     - high
+     - Tiles of about 70 x 108 um span the arm, with a band of rows past the
+       banks (about 40%). A central column in the south arm takes the
+       reduction, sequencer and result queue. Each tile must stay within 45%
+       density at placement.
+     - The floorplan check reports density per tile on the placed design.
+   * - DR-2
+     - A pointer behind a clock gate enabled only by its commit strobe keeps
+       its power-up value through rst_n, because a synchronous reset never
+       passes a closed gate. The sequencer then reads stale slots and
+       registers keep old values through a reset.
+     - high
+     - Every gate whose group holds a reset register is enabled by its
+       enable or the domain's reset.
+     - The four-state simulation (no control output unknown after reset).
+       Bench run resets, which resets each domain alone in mid-traffic and
+       reads every status register after.
+   * - DR-3
+     - A grid load that loses its TLAST holds the banks forever. rst_n at
+       beat 1003 of a load makes the next beat word 0 of a point, so every
+       later word lands four banks off without an error.
+     - high
+     - A load is 8 x N beats from a beat with steer_tuser set. Beats before
+       a start marker or past the length are dropped and counted, as is a
+       misplaced TLAST.
+     - Bench run load_framing: lost TLAST, early TLAST, rst_n in mid-load
+       followed by a new load, and a load that wraps past point 255.
+   * - DR-4
+     - During a burst the ingress writes bank j mod 4 every cycle while the
+       snapshot load wants all four banks, so one single-port bank is asked
+       for a read and a write in each load cycle.
+     - medium
+     - The ingress always wins. The load reads the other three banks and
+       takes at most six cycles.
+     - Bench run ingress_overlap: back-to-back packets during every snapshot
+       load, every result bit-exact.
+   * - DR-5
+     - A reload granted only between detections gets 30 to 45 beats a gap,
+       so a full grid is spread over about 60 detections, each swept on a
+       mixed grid.
+     - medium
+     - A load holds the grid from its first beat to its last, and no
+       detection starts meanwhile. A running detection finishes on the old
+       grid.
+     - Bench run reload: a reload while detections are queued, each result
+       equal to the result on exactly one grid.
+   * - DR-6
+     - With rst_n held while the radar PLL locks, clk is stopped, and a
+       register read waits until the reset ends, or forever. A synchronous
+       reset synchronizer cannot even assert without its clock.
+     - medium
+     - rst_n is synchronized into reg_clk. While the clk domain is in reset,
+       accesses to its registers are refused at once (writes discarded,
+       reads zero) and counted in REFUSED on the reg_clk side.
+     - Bench run clk_stopped: rst_n held and clk stopped during reads and
+       writes, then an access in the first cycle after each reset ends.
+   * - DR-7
+     - An all-zero grid, or one with a single non-zero point, leaves a pass
+       without a valid candidate. The divider then computes 0/0 and reports a
+       phantom target at index 0 with the largest likelihood.
+     - medium
+     - Without a valid candidate the divide is skipped, the likelihood is 0
+       and a no-target flag is set in the result.
+     - Bench run degenerate: an all-zero grid and a single non-zero grid
+       point. Model self-checks.
+   * - DR-8
+     - With scan_en held at 1 the timer passes no edge through the clock
+       gates, so no shift hold is repaired on the gated flops, and shift mode
+       then fails hold at the fast corner.
+     - medium
+     - The flow repairs against an SDC with scan_en free and its shift
+       budget. Only the sign-off shift mode holds scan_en at 1.
+     - Sign-off shift mode on the routed layout, hold at the fast corner,
+       and the scan shift simulation through every chain.
+   * - DR-9
+     - Every macro input misses hold at the fast corner by about 18 ps when
+       the macro shares a clock leaf with its wrapper registers, which costs
+       2,000 to 3,000 hold buffers in the tiles.
+     - medium
+     - Macro clock pins are tapped one buffer level above their wrapper
+       registers, about 40 ps early at the fast corner.
+     - Hold at the fast corner after the clock tree, with the hold-buffer
+       count, in the clock-tree run record.
+   * - DR-10
+     - About 275 port data registers behind clock gates arrive about 70 ps
+       after the ungated valid and ready registers at the slow corner,
+       outside the 30 ps port-skew window.
+     - medium
+     - Port registers use load-enable multiplexers and no gate, share one
+       clock branch per edge, and the west and south branches are balanced.
+     - Port skew in the sign-off clock check at every corner.
+   * - DR-11
+     - A crossing bound of one clk period becomes 10 ns in shift mode, above
+       the specification's longest set_max_delay of 0.694 ns.
+     - low
+     - A fixed 0.694 ns bound with -ignore_clock_latency in both modes.
+     - Early sign-off run on the placed design in both modes.
+   * - DR-12
+     - LANES = 6 gives 5 rows a lane, so elements 30 and 31 are never loaded
+       and no lane matches a steering bank, without an error.
+     - low
+     - Elaboration stops unless LANES is 4 or 8.
+     - CI elaborates with LANES = 6 and expects the failure.
+   * - DR-13
+     - A grid from -90 to +90 degrees holds the same vector at points 0 and
+       255. With a target at endfire picked as the fixed vector, candidate
+       255 gets c = 16383 instead of 16384, b of one count per element,
+       d = 32 and a likelihood of 32 million against 2.9 million for a real
+       target near broadside. Only the fixed index was masked, so the block
+       reported one direction twice and lost the second target.
+     - high
+     - A candidate is valid only when d is at least 256, a bound above the
+       rounding noise of Gram-Schmidt (d of at most 94) and far below any
+       genuine grid neighbour.
+     - Bench run degenerate with the endfire grid and detection. Model
+       self-check of the same case.

@@ -1,0 +1,215 @@
+dml_doa: deterministic maximum-likelihood direction-of-arrival estimator
+=========================================================================
+
+dml_doa estimates the directions of two targets for every radar detection of
+a 4D imaging radar. It is a flat hard macro in ASAP7 that runs at 1.44 GHz,
+36 times the 40 MS/s chirp sampling rate. The processor carries four of them.
+The ports and registers are specified in the interface document (Interface of
+dml_doa), and this document gives the function, the number formats, the
+schedule, the memories, the clocks and the floorplan.
+
+Function
+--------
+
+A detection is a 16-bit tag and a snapshot x of 32 complex samples from a
+32-element array. The steering grid holds 256 vectors a(0) to a(255) of the
+same format. For each detection we
+
+1. sweep the grid for the best single target, giving index S,
+2. run pass 1, which holds a(S) fixed and searches target B,
+3. run pass 2, which holds a(B) fixed and searches target A again.
+
+The result is the indices of A and B and their likelihoods, in the order of
+the detections.
+
+Every candidate goes through the same four vector operations, so the sweep is
+a pass with the fixed vector u set to zero. With u fixed and a = a(i) the
+candidate:
+
+====== ==================================== =====================================
+step   operation                            result
+====== ==================================== =====================================
+P1     c = sat16(rhu(u^H a, 20))            Gram-Schmidt coefficient, complex
+P2     b = sat18(rhu(a * 2^14 - c * u, 14)) orthogonalized candidate, complex
+P3     p = b^H x                            40-bit saturating accumulators
+P4     d = b^H b                            40-bit saturating accumulator, real
+====== ==================================== =====================================
+
+The likelihood of the candidate is |p|^2 / d. It is the energy of the
+snapshot along the part of a(i) that is orthogonal to u.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Every rule below applies to the real and imaginary parts separately.
+
+* Inputs. Snapshot and steering samples are signed 16 bits and are sign
+  extended to 18 bits in the register file. u is either a(S) or a(B), or zero.
+* rhu(v, n) is v shifted right n bits with rounding half up, that is
+  floor((v + 2^(n-1)) / 2^n).
+* sat16 and sat18 clamp to the two's complement range of 16 and 18 bits.
+* Accumulators are 40 bits and clamp symmetrically to -(2^39 - 1) to
+  2^39 - 1, so that |p|^2 fits in 79 bits. A pass is LANES-wide: beat r adds
+  the exact products of elements (32/LANES) * L + r for every lane L, and the
+  accumulator takes acc = sat40(acc + beat sum) once per beat, in beat order,
+  starting from zero. Saturation can therefore depend on the lane count, but
+  only on a grid or snapshot that breaks the ranges below.
+* P1 forms sum(conj(u_k) * a_k), P3 sum(conj(b_k) * x_k) and P4
+  sum(b_k.re^2 + b_k.im^2). The product c * u in P2 is not conjugated.
+* The coefficient c is rhu(u^H a, 20) saturated to 16 bits, and b is
+  rhu(a * 2^14 - c * u, 14) saturated to 18 bits.
+
+The update shift of 14 assumes that the grid is normalized to
+\|a_k\| = 2^14.5 (23170 counts) for every element, so that ||u||^2 = 2^34 and
+c is the projection coefficient scaled by 2^14. Under that normalization
+\|c\| stays below 2^14, \|b_k\| below 2^15.5 and every accumulator below 2^37,
+so no saturation acts. The normalization is a requirement on the grid. A grid
+that breaks it is processed with exactly the same arithmetic and saturation
+rules, and the model reproduces the result bit for bit, but the likelihoods
+then no longer rank directions correctly.
+
+Comparison, validity and masking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate is valid when d is at least 256 and its index is not masked.
+Candidates are visited in index order 0 to 255. A valid candidate replaces the
+best one so far when the best is invalid, or when
+
+    |p_new|^2 * d_best > |p_best|^2 * d_new
+
+by exact cross-multiplication of the 79-bit |p|^2 and the 40-bit d. Only a
+strictly better candidate wins, so ties go to the lower index.
+
+The bound of 256 on d removes candidates whose orthogonalized residual is
+rounding noise. A grid point that repeats the fixed vector u (both ends of a
+grid that spans -90 to +90 degrees hold (-1)^k * 23170, for example) leaves
+b_k of about one count after Gram-Schmidt, because c misses 2^14 by one, and
+d = 32. Its likelihood |p|^2 / d would be huge and meaningless. The noise
+bound follows from the rounding of c (at most half a count in each part,
+which moves each b_k by at most 1.0) and of b (half a count in each part),
+which give |b_k|^2 of at most 2.9 and d of at most 94 for 32 elements. A
+genuine neighbour of u on the grid lies many orders of magnitude above 256.
+
+Pass 1 masks index S and pass 2 masks index B, because the fixed vector's own
+residual is rounding noise as well. If the sweep has no valid candidate, S is
+0 and pass 1 runs with u = a(0). If pass 1 has no valid candidate, pass 2 runs
+with u = 0 and no index masked, so that it repeats the single-target sweep.
+
+Each reported likelihood is min(floor(|p|^2 / d) >> 4, 2^32 - 1) of the
+winner, from a sequential divider that runs after the pass. A pass without a
+valid candidate reports index 0, likelihood 0 and sets its no-target flag.
+Target A is the winner of pass 2 and target B that of pass 1.
+
+Lanes, register file and schedule
+---------------------------------
+
+LANES is the sizing parameter, 8 or 4. Elaboration stops on any other value,
+because lane L owns elements (32/LANES) * L to (32/LANES) * (L + 1) - 1 of
+every vector, one per row of its register-file slice, and only a divisor of 32
+gives every element one owner.
+
+The register file holds four vectors: V0 the snapshot x, V1 the fixed vector
+u, V2 the candidate a and V3 the orthogonalized b. It has three read ports and
+two write ports, each one element per lane per cycle, and fixed roles:
+
+====== ============================================================
+port   use
+====== ============================================================
+R0     multiplier operand A
+R1     multiplier operand B
+R2     Gram-Schmidt minuend a in P2
+W0     loads: snapshot, steering rows and the zero vector
+W1     orthogonalized b from P2
+====== ============================================================
+
+A read takes one cycle, from the registered address to the lane operand
+registers, and a row written in one cycle is readable on every port in the
+next.
+
+At 8 lanes a pass over a vector takes 4 beats and a candidate slot 16 cycles.
+Two candidates are in flight, so that the coefficient loop of candidate k+1 is
+hidden behind P3 and P4 of candidate k.
+
+=========== =========== ==========================================
+slot cycle  operation   reads and writes
+=========== =========== ==========================================
+0-3         P1 of k+1   R0 = V1 (u), R1 = V2 (a of k+1)
+4-7         P3 of k     R0 = V3 (b of k), R1 = V0 (x)
+8-11        P4 of k     R0 = V3, R1 = V3
+12-15       P2 of k+1   R0 = V1, R2 = V2, c from the coefficient register;
+                        V3 written through W1 a few cycles later
+13-16       load        V2 row r = a of k+2 through W0, after P2 read it
+=========== =========== ==========================================
+
+The coefficient loop has 9 cycles, from the read of P1's last beat (cycle 3)
+to the first P2 multiply (cycle 13 uses what is registered at the end of cycle
+12). At 4 lanes each pass takes 8 beats and the slot 32 cycles, in the same
+order.
+
+A detection costs about 20 cycles of snapshot load, 3 x 256 x 16 = 12,288
+cycles of sweeps, about 30 cycles of fill and drain for each sweep and two
+fixed-vector loads, which is about 12,500 cycles against the specification's
+18,000 at 8 lanes, and about 25,000 against 36,000 at 4 lanes. The divider and
+the result write overlap the next detection.
+
+Memories
+--------
+
+============================ ================ ===============================================
+instances                    macro            organization
+============================ ================ ===============================================
+u_det_buffer bank 0 to 3     fakeram_256x64   detection slot d, beat j in bank j mod 4 at
+                                              address 4d + j/4
+u_steer_bank 0 to 7          fakeram_256x128  grid point i at address i, bank k holds
+                                              elements 4k to 4k+3
+u_result_queue bank 0 and 1  fakeram7_128x64  result n at address n mod 128, bank 0 beat 0,
+                                              bank 1 beat 1
+============================ ================ ===============================================
+
+Every macro sits behind its wrapper (sram_256x64, sram_256x128, sram_128x64),
+which registers address, data and enables next to the macro pins and registers
+the read data next to its pins. A request made in cycle t is therefore
+returned by the wrapper in cycle t + 3. The kit's behavioural models write by
+OR, and fakeram7_128x64 has none, so the project keeps its own model of each
+macro with the testbench. The macros' Liberty views are typical only, so the
+slow and fast corners derate them by 10%, and every figure that rests on them
+is an estimate.
+
+The detection buffer is single ported. The ingress always wins its bank, and
+it writes one bank a cycle, so the snapshot load reads the other three and
+takes at most six cycles. A steering load holds all eight steering banks from
+its first beat to its last, and no detection starts meanwhile.
+
+Clocks, resets and modes
+------------------------
+
+========= ========= =========================================== ===================
+clock     port      period                                      uncertainty
+========= ========= =========================================== ===================
+clk       clk       0.694 ns in func, 10 ns in shift            20 ps setup, 8 ps hold
+reg_clk   reg_clk   10 ns in both modes                         300 ps setup, 8 ps hold
+========= ========= =========================================== ===================
+
+The two clocks are asynchronous. The only crossing is the register port: a
+four-phase handshake whose request and acknowledge pass through sync_2ff,
+while address, write data and read data are held stable by the handshake.
+rst_n is also synchronized into reg_clk, so that the register port can refuse
+clk-domain accesses while that domain is in reset.
+
+rst_n and reg_rst_n are asynchronous, active-low inputs. Each is synchronized
+by reset_sync in its own domain and then used as a synchronous reset, because
+ASAP7 has no scan flop with an asynchronous reset. Only control registers are
+reset. The data path and the memories are not. A clock gate whose group holds
+a reset register is enabled by its enable or by the domain's reset, since a
+synchronous reset cannot pass a closed gate. What each reset does at the
+ports is given in the interface document.
+
+The SDC modes are func and shift. Shift runs both clocks at 100 MHz with
+scan_en at 1. Every flop is a scan flop and each chain stays in one clock
+domain: chains 0 to 6 in clk and chain 7 in reg_clk. Clock gates (clock_gate,
+around the kit's integrated clock gate with its test enable on scan_en) sit at
+every register group with an enable, the register-file rows first. Port
+registers are the exception. They use load-enable multiplexers and no gate,
+so that they stay on plain leaves of one clock branch. The scan ports stand in
+the RTL with the outputs tied low, and scan insertion after the floorplan
+connects them.
