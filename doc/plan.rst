@@ -52,12 +52,14 @@ Every rule below applies to the real and imaginary parts separately.
   2^39 - 1, so that |p|^2 fits in 79 bits. A pass is LANES-wide: beat r adds
   the exact products of elements (32/LANES) * L + r for every lane L, and the
   accumulator takes acc = sat40(acc + beat sum) once per beat, in beat order,
-  starting from zero. Saturation can therefore depend on the lane count, but
-  only on a grid or snapshot that breaks the ranges below.
+  starting from zero. With 16-bit inputs and 18-bit b, only d can reach the
+  accumulator limit, and because its addends are never negative its result is
+  the same at 4 and 8 lanes.
 * P1 forms sum(conj(u_k) * a_k), P3 sum(conj(b_k) * x_k) and P4
   sum(b_k.re^2 + b_k.im^2). The product c * u in P2 is not conjugated.
 * The coefficient c is rhu(u^H a, 20) saturated to 16 bits, and b is
-  rhu(a * 2^14 - c * u, 14) saturated to 18 bits.
+  rhu(a * 2^14 - c * u, 14) saturated to 18 bits. The product c * u and the
+  subtraction are exact, and only their result is rounded and saturated.
 
 The update shift of 14 assumes that the grid is normalized to
 \|a_k\| = 2^14.5 (23170 counts) for every element, so that ||u||^2 = 2^34 and
@@ -92,7 +94,7 @@ genuine neighbour of u on the grid lies many orders of magnitude above 256.
 
 Pass 1 masks index S and pass 2 masks index B, because the fixed vector's own
 residual is rounding noise as well. If the sweep has no valid candidate, S is
-0 and pass 1 runs with u = a(0). If pass 1 has no valid candidate, pass 2 runs
+0 and pass 1 runs with u = a(0) and index 0 masked. If pass 1 has no valid candidate, pass 2 runs
 with u = 0 and no index masked, so that it repeats the single-target sweep.
 
 Each reported likelihood is min(floor(|p|^2 / d) >> 4, 2^32 - 1) of the
@@ -124,7 +126,8 @@ W1     orthogonalized b from P2
 
 A read takes one cycle, from the registered address to the lane operand
 registers, and a row written in one cycle is readable on every port in the
-next.
+next. A read samples the row before the clock edge that ends its cycle, so a
+row can be written in the cycle of its last read.
 
 At 8 lanes a pass over a vector takes 4 beats and a candidate slot 16 cycles.
 Two candidates are in flight, so that the coefficient loop of candidate k+1 is
@@ -143,8 +146,11 @@ slot cycle  operation   reads and writes
 
 The coefficient loop has 9 cycles, from the read of P1's last beat (cycle 3)
 to the first P2 multiply (cycle 13 uses what is registered at the end of cycle
-12). At 4 lanes each pass takes 8 beats and the slot 32 cycles, in the same
-order.
+12). In general, with B = 32/LANES beats, P1 takes cycles 0 to B-1, P3 B to
+2B-1, P4 2B to 3B-1 and P2 3B to 4B-1, and the load of V2 takes cycles 3B+1
+to 4B. At 4 lanes each pass therefore takes 8 beats and the slot 32 cycles.
+The model's slot check (model/slot_check.py) walks this schedule cycle by
+cycle at both lane counts.
 
 A detection costs about 20 cycles of snapshot load, 3 x 256 x 16 = 12,288
 cycles of sweeps, about 30 cycles of fill and drain for each sweep and two
