@@ -52,9 +52,10 @@ Every rule below applies to the real and imaginary parts separately.
   2^39 - 1, so that |p|^2 fits in 79 bits. A pass is LANES-wide: beat r adds
   the exact products of elements (32/LANES) * L + r for every lane L, and the
   accumulator takes acc = sat40(acc + beat sum) once per beat, in beat order,
-  starting from zero. With 16-bit inputs and 18-bit b, only d can reach the
-  accumulator limit, and because its addends are never negative its result is
-  the same at 4 and 8 lanes.
+  starting from zero. With 16-bit inputs no accumulator reaches its limit:
+  P1 stays below 2^36, P3 below 2^38, and d at most ||a||^2 + 128|c|^2, which
+  is below 5 * 2^36. The saturation stands as the requirements state it, and
+  the result is therefore the same at 4 and 8 lanes.
 * P1 forms sum(conj(u_k) * a_k), P3 sum(conj(b_k) * x_k) and P4
   sum(b_k.re^2 + b_k.im^2). The product c * u in P2 is not conjugated.
 * The coefficient c is rhu(u^H a, 20) saturated to 16 bits, and b is

@@ -2,6 +2,7 @@
 """Write the grids, detections and expected results of tests/cases."""
 
 import cmath
+import collections
 import math
 import os
 import random
@@ -17,6 +18,30 @@ BIG_SCALE = 1.40
 SINGLE_POINT = 77
 MIXWRAP_POINTS = list(range(200, 256)) + list(range(0, 44))
 ENDFIRE_BROADSIDE = 128
+
+SAT_FULL_POINT = 40
+SAT_HIGH_POINT = 90
+SAT_LOW_POINT = 170
+SAT_OFFSET = 6000
+SAT_SHAPE = 0.12
+SAT_NOISE = 300.0
+
+
+# Clamp counts by sign
+
+# The model counts clamps by width only, so its 16- and 18-bit clamp is wrapped here
+limit_count = collections.Counter()
+plain_sat = model.sat
+
+
+def signed_sat(value, bits):
+    clamped = plain_sat(value, bits)
+    if clamped != value:
+        limit_count[bits, "+" if value > 0 else "-"] += 1
+    return clamped
+
+
+model.sat = signed_sat
 
 
 # Grids
@@ -49,6 +74,26 @@ def alt_sine(i):
     return -1 + (2 * i + 1.5) / 256
 
 
+def crafted_point(rng, opposed, sign):
+    # Against u = (32767, 32767) the mean of this point clamps c.re and gives c * u / 2^14 about
+    # 107000 in Q, so the opposed elements push b past 18 bits
+    point = []
+    for k in range(model.ELEMENTS):
+        re = 8000 + int(rng.uniform(-12000, 12000))
+        im = -32768 if k in opposed else 32767
+        point.append((clamp16(sign * re), clamp16(sign * im)))
+    return point
+
+
+def sat_grid():
+    rng = random.Random(6060)
+    grid = [model.ZERO_VECTOR] * model.GRID_POINTS
+    grid[SAT_FULL_POINT] = [(32767, 32767)] * model.ELEMENTS
+    grid[SAT_HIGH_POINT] = crafted_point(rng, (5, 21), 1)
+    grid[SAT_LOW_POINT] = crafted_point(rng, (9, 27), -1)
+    return grid
+
+
 def build_grids():
     ula = [steering(ula_sine(i)) for i in range(model.GRID_POINTS)]
     endfire = [steering(endfire_sine(i)) for i in range(model.GRID_POINTS)]
@@ -66,7 +111,7 @@ def build_grids():
             for re, im in point] for point in ula]
 
     return {"ula": ula, "endfire": endfire, "alt": alt, "zero": zero,
-            "single": single, "mixwrap": mixwrap, "big": big}
+            "single": single, "mixwrap": mixwrap, "big": big, "sat": sat_grid()}
 
 
 def check_grids(grids):
@@ -129,6 +174,24 @@ def edge_snapshots(rng):
     return [zero, full, single, noise]
 
 
+def sat_snapshots(rng):
+    # The full-scale point takes the sweep. A trace of a crafted point, signed so that it lowers
+    # the point's sweep likelihood and raises its pass-1 likelihood, makes that point target B.
+    grid = sat_grid()
+    snapshots = []
+    for n in range(4):
+        index, sign = (SAT_HIGH_POINT, -1) if n % 2 == 0 else (SAT_LOW_POINT, 1)
+        point = grid[index]
+        mean = sum(complex(re, im) for re, im in point) / model.ELEMENTS
+        x = []
+        for re, im in point:
+            value = complex(SAT_OFFSET, SAT_OFFSET) + sign * SAT_SHAPE * (complex(re, im) - mean)
+            value += complex(rng.gauss(0, SAT_NOISE), rng.gauss(0, SAT_NOISE))
+            x.append(sample(value))
+        snapshots.append(x)
+    return snapshots
+
+
 def build_sets():
     sets = {}
 
@@ -145,6 +208,9 @@ def build_sets():
 
     rng = random.Random(5005)
     sets["edge"] = (0x5000, edge_snapshots(rng))
+
+    rng = random.Random(6006)
+    sets["sat"] = (0x6000, sat_snapshots(rng))
 
     return sets
 
@@ -189,14 +255,16 @@ def main():
 
     for grid_name, grid in grids.items():
         model.clamp_count.clear()
+        limit_count.clear()
         for set_name, (tag_base, detections) in sets.items():
             for prefix, lanes in (("exp", 8), ("exp4", 4)):
                 lines = []
                 for n, x in enumerate(detections):
                     lines.extend(model.result_lines(model.detect(grid, x, tag_base + n, lanes)))
                 write_hex("%s_%s_%s.hex" % (prefix, set_name, grid_name), lines)
-        clamps = ", ".join("sat%d %d" % (bits, model.clamp_count[bits]) for bits in (16, 18, 40))
-        print("grid_%s: %s" % (grid_name, clamps))
+        clamps = ["sat%d +%d -%d" % (bits, limit_count[bits, "+"], limit_count[bits, "-"]) for bits in (16, 18)]
+        clamps.append("sat40 %d" % model.clamp_count[40])
+        print("grid_%s: %s" % (grid_name, ", ".join(clamps)))
 
     with open(os.path.join(CASE_DIR, "README.rst"), "w") as handle:
         handle.write(README)

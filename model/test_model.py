@@ -122,10 +122,56 @@ def test_formats(grids):
     expect(model.pack_sample((-1, 2)) == 0x0002FFFF, "I in the low half")
 
 
+def shifted_sat(width, high_shift, low_shift):
+    def sat(value, bits):
+        if bits != width:
+            return gen_cases.plain_sat(value, bits)
+        if high_shift is None:
+            return value
+        high = (1 << (bits - 1)) - 1 + high_shift
+        low = -(1 << (bits - 1)) + low_shift
+        return max(low, min(high, value))
+    return sat
+
+
+def test_sat_cases(grids):
+    tag_base, detections = gen_cases.build_sets()["sat"]
+
+    def results():
+        return [model.detect(grids["sat"], x, tag_base + n) for n, x in enumerate(detections)]
+
+    # Every 16- and 18-bit limit fires
+    gen_cases.limit_count.clear()
+    expected = results()
+    for bits in (16, 18):
+        for sign in "+-":
+            count = gen_cases.limit_count[bits, sign]
+            expect(count >= 2, "grid_sat clamps sat%d at its %s limit at least twice, got %d" % (bits, sign, count))
+
+    # Results follow the limits
+    for bits in (16, 18):
+        for label, high_shift, low_shift in (("removed", None, None), ("high - 1", -1, 0), ("high + 1", 1, 0),
+                                            ("low + 1", 0, 1), ("low - 1", 0, -1)):
+            model.sat = shifted_sat(bits, high_shift, low_shift)
+            try:
+                changed = results() != expected
+            finally:
+                model.sat = gen_cases.signed_sat
+            expect(changed, "sat set results change with sat%d %s" % (bits, label))
+
+    # From 16-bit inputs d stays below about 5 * 2^36, so the 40-bit clamp cannot fire and we only
+    # check that target B drives d into its top bits
+    beats = model.beat_elements(8)
+    full = grids["sat"][gen_cases.SAT_FULL_POINT]
+    for n, (x, result) in enumerate(zip(detections, expected)):
+        _, _, _, d = model.candidate(full, grids["sat"][result.index_b], x, beats)
+        expect(d > 1 << 37, "sat detection %d: d of target B = %d is above 2^37" % (n, d))
+
+
 def test_case_files(grids):
     # A few expected files against the model, so a stale tests/cases shows up
     for set_name, grid_name, prefix, lanes in (("endfire", "endfire", "exp", 8), ("edge", "single", "exp4", 4),
-                                               ("one", "mixwrap", "exp", 8)):
+                                               ("one", "mixwrap", "exp", 8), ("sat", "sat", "exp4", 4)):
         tag_base, detections = gen_cases.build_sets()[set_name]
         path = os.path.join(gen_cases.CASE_DIR, "%s_%s_%s.hex" % (prefix, set_name, grid_name))
         expected = []
@@ -147,6 +193,7 @@ def main():
     test_no_target(grids)
     test_formats(grids)
     test_likelihood()
+    test_sat_cases(grids)
     test_case_files(grids)
 
     if failures:
