@@ -220,8 +220,9 @@ Counters:
 
 * CAND_COUNT counts one for each candidate that the sequencer issues, 256 for
   the sweep and each pass, so 768 for each detection.
-* SWEEP_CYCLES counts every clk cycle in which a sweep or pass issues
-  candidates, from the first candidate's slot to the end of the last one's.
+* SWEEP_CYCLES counts the clk cycles of the candidate slots of every sweep
+  and pass, 16 for each candidate at 8 lanes, without the fill and drain of
+  the pipeline. CAND_COUNT counts a candidate at its first P1 beat.
   The candidate interval is SWEEP_CYCLES / CAND_COUNT, 16 at 8 lanes and 32
   at 4.
 * DET_CYCLES holds, for the last detection finished, the clk cycles from the
@@ -277,7 +278,10 @@ requests                            outcome
 =================================== =========================================
 detection arrives during the        the arriving detection is written first;
 snapshot load of another            the load reads the other banks around it
-                                    and takes at most six cycles
+                                    and takes at most six cycles while the
+                                    ingress writes whole detections; a stream
+                                    of packets shorter than four beats holds
+                                    bank 0, and the load waits for it
 load's first beat during a running  the detection finishes on the old grid;
 detection                           the load then holds the grid
 load waiting and detections queued  the load goes first
