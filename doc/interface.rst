@@ -26,8 +26,10 @@ Ports
 -----
 
 All data ports are sampled and driven on the rising edge of their clock.
-Every input is captured by a register at the pin and every output, ready
-signals included, is driven from a register.
+Every input is captured by a register at the pin, and every output, ready
+signals included, is driven from a register. The one exception is res_tready,
+which enables the result output registers directly, because an AXI4-Stream
+source must not wait a cycle to see its ready.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,7 +261,10 @@ A reset of the reg_clk domain (reg_rst_n low) alone returns the register
 port and the reg_clk-domain registers to their reset values, and lowers
 reg_ack. The clk domain, its registers and its traffic are not disturbed. A
 request held during the reset, or raised in the first cycle after it, is
-served once the port is out of reset.
+served once the port is out of reset. An access that a reg_clk reset cuts
+short may already have reached the clk domain, and it can then be performed
+there twice, once before and once after the reset. For this register map
+that is harmless, except that a counter is cleared twice.
 
 While the clk domain is in reset, as seen through rst_n synchronized into
 reg_clk, the register port refuses accesses to clk-domain registers at once:
@@ -267,7 +272,9 @@ a write is discarded, a read returns zero, reg_ack is raised as usual, and
 REFUSED counts the access. This holds even while clk is stopped. An access
 that is under way when rst_n falls is either completed or refused, and since
 the reset returns every clk-domain register to its reset value, a write that
-completed is overwritten. The host must not access clk-domain registers while
+completed is overwritten. A clk reset shorter than a few reg_clk cycles
+that meets an access in flight can end that access with read data zero
+without counting it in REFUSED. The host must not access clk-domain registers while
 clk is stopped and rst_n is high, because such an access waits for clk.
 
 Where requests meet
