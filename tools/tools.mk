@@ -1,0 +1,12 @@
+# Commands of the team's tools, for the Makefile at the root
+
+SYNTHESIS = gatesyn tools/synth.tcl
+LAYOUT = laypnr -no_init -exit
+
+tool-versions:
+	@gatesyn --version
+	@laypnr -version
+	@poppy --version
+	@eqcheck --version
+
+.PHONY: tool-versions
