@@ -1,0 +1,160 @@
+# dml_doa: synthesis, floorplan, scan, power grid and placement
+
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS ?= 8
+export TOP := dml_doa
+
+include tools/tools.mk
+include flow/config.mk
+
+BUILD := build
+SYN := $(BUILD)/syn
+export RESULTS ?= $(BUILD)/pnr
+export REPORTS ?= $(RESULTS)/reports
+STAMPS ?= $(BUILD)/flow/stamps
+LOGS = $(RESULTS)/logs
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
+export NETLIST ?= $(SYN)/dml_doa.v
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn place report picture check early clean FORCE
+
+all: place report picture check
+
+# A stage reruns when the sum of its inputs (files, settings and the sum of the stage
+# before) changes; file dates alone do not count.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE %.odb,$^); echo '$(foreach name,$(1),$(name)=$($(name)))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+define layout_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	INPUT_DB=$(2) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+# synthesis
+synth: $(SYN)/dml_doa.v
+
+$(STAMPS)/synth.sum: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+	$(call content_sum,)
+
+$(SYN)/dml_doa.v: $(STAMPS)/synth.sum
+	@mkdir -p $(SYN)
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc SYNTH_REPORTS=$(SYN) SYNTH_NETLIST=$@ \
+	    $(SYNTHESIS) > $(SYN)/synth.log 2>&1 || { tail -20 $(SYN)/synth.log; exit 1; }
+	python3 scripts/netlist_stats.py $@ --macros $(MACROS) --slvt-limit 32 --out $(SYN)/cells_by_unit.txt
+
+# setup
+$(STAMPS)/setup.sum: $(NETLIST) flow/setup.tcl flow/libraries.tcl $(SDC_FILES) FORCE
+	$(call content_sum,$(SETUP_VARS))
+
+$(RESULTS)/1_setup.odb: $(STAMPS)/setup.sum
+	$(call layout_stage,setup)
+
+# floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/setup.sum $(RESULTS)/1_setup.odb flow/floorplan.tcl flow/load.tcl FORCE
+	$(call content_sum,$(FLOORPLAN_VARS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call layout_stage,floorplan,$(RESULTS)/1_setup.odb)
+
+# scan flops
+scan: $(RESULTS)/3_scan.odb
+
+$(STAMPS)/scan.sum: $(STAMPS)/floorplan.sum $(RESULTS)/2_floorplan.odb flow/scan.tcl FORCE
+	$(call content_sum,$(SCAN_VARS))
+
+$(RESULTS)/3_scan.odb: $(STAMPS)/scan.sum
+	$(call layout_stage,scan,$(RESULTS)/2_floorplan.odb)
+
+# power grid
+pdn: $(RESULTS)/4_pdn.odb
+
+$(STAMPS)/pdn.sum: $(STAMPS)/scan.sum $(RESULTS)/3_scan.odb flow/pdn.tcl FORCE
+	$(call content_sum,$(PDN_VARS))
+
+$(RESULTS)/4_pdn.odb: $(STAMPS)/pdn.sum
+	$(call layout_stage,pdn,$(RESULTS)/3_scan.odb)
+
+# placement
+place: $(RESULTS)/9_repair_timing.odb
+
+$(STAMPS)/global_place.sum: $(STAMPS)/pdn.sum $(RESULTS)/4_pdn.odb flow/global_place.tcl FORCE
+	$(call content_sum,$(PLACE_VARS))
+
+$(RESULTS)/5_global.odb: $(STAMPS)/global_place.sum
+	$(call layout_stage,global_place,$(RESULTS)/4_pdn.odb)
+
+$(STAMPS)/scan_stitch.sum: $(STAMPS)/global_place.sum $(RESULTS)/5_global.odb flow/scan_stitch.tcl FORCE
+	$(call content_sum,$(SCAN_VARS))
+
+$(RESULTS)/6_stitch.odb: $(STAMPS)/scan_stitch.sum
+	$(call layout_stage,scan_stitch,$(RESULTS)/5_global.odb)
+
+$(STAMPS)/repair_design.sum: $(STAMPS)/scan_stitch.sum $(RESULTS)/6_stitch.odb flow/repair_design.tcl FORCE
+	$(call content_sum,$(PLACE_VARS))
+
+$(RESULTS)/7_repair_design.odb: $(STAMPS)/repair_design.sum
+	$(call layout_stage,repair_design,$(RESULTS)/6_stitch.odb)
+
+$(STAMPS)/detail_place.sum: $(STAMPS)/repair_design.sum $(RESULTS)/7_repair_design.odb flow/detail_place.tcl FORCE
+	$(call content_sum,)
+
+$(RESULTS)/8_detail_place.odb: $(STAMPS)/detail_place.sum
+	$(call layout_stage,detail_place,$(RESULTS)/7_repair_design.odb)
+
+$(STAMPS)/repair_timing.sum: $(STAMPS)/detail_place.sum $(RESULTS)/8_detail_place.odb flow/repair_timing.tcl FORCE
+	$(call content_sum,$(PLACE_VARS) $(REPAIR_VARS))
+
+$(RESULTS)/9_repair_timing.odb: $(STAMPS)/repair_timing.sum
+	$(call layout_stage,repair_timing,$(RESULTS)/8_detail_place.odb)
+
+# timing of the placed design
+report: $(REPORTS)/placed_slack.txt
+
+$(REPORTS)/placed_slack.txt: $(RESULTS)/9_repair_timing.odb flow/report_placed.tcl
+	$(call layout_stage,report_placed,$(RESULTS)/9_repair_timing.odb)
+	python3 scripts/path_summary.py $(REPORTS)/placed_setup_paths.txt > $(REPORTS)/placed_worst_paths.txt
+
+# picture of the placed design
+picture: $(BUILD)/dml_doa_placed.png
+
+$(BUILD)/dml_doa_placed.png: $(RESULTS)/9_repair_timing.odb
+	PICTURE_DEF=$(RESULTS)/9_repair_timing.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# floorplan and scan targets on the placed design
+check: $(RESULTS)/9_repair_timing.odb
+	python3 scripts/check_floorplan.py --def $(RESULTS)/9_repair_timing.def --out $(REPORTS)/floorplan_check.txt
+
+# constraints against the limits, on the placed design
+early: $(RESULTS)/9_repair_timing.odb
+	signoff run signoff/dml_doa.toml --early $(RESULTS)/9_repair_timing.def
+
+clean:
+	rm -rf $(SYN) $(RESULTS) $(STAMPS)
+
+# equivalence and simulation checks
+include tools/equivalence.mk tools/sim.mk
+
+# everything that CI runs, stopping at the first failure
+.PHONY: ci
+ci:
+	python3 model/test_model.py
+	python3 model/slot_check.py
+	cases=$$(mktemp -d) && python3 model/gen_cases.py --out $$cases > /dev/null && diff -r $$cases tests/cases \
+	    && rm -rf $$cases && echo "gen_cases: tests/cases reproduced"
+	signoff run signoff/dml_doa.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	$(MAKE) place check
+	signoff run signoff/dml_doa.toml --early $(RESULTS)/9_repair_timing.def --out $(BUILD)/signoff/early
+	$(MAKE) equiv
+	$(MAKE) xcheck
+	$(MAKE) lanes-check
+	$(MAKE) report
+	python3 scripts/placed_slack.py $(REPORTS)/placed_slack.txt --pending signoff/pending
