@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the grids, detections and expected results of tests/cases."""
 
+import argparse
 import cmath
 import collections
 import math
@@ -238,6 +239,10 @@ written by the reference model and are not edited by hand. Run
 
 
 def main():
+    global CASE_DIR
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=CASE_DIR, help="folder to write, tests/cases by default")
+    CASE_DIR = parser.parse_args().out
     os.makedirs(CASE_DIR, exist_ok=True)
 
     grids = build_grids()

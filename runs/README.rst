@@ -1,0 +1,38 @@
+Placement runs
+==============
+
+Each run takes dml_doa from the synthesized netlist to a legal placement with
+taps, port buffers and setup repair, before the clock tree. Timing is read at
+the slow corner with ideal clocks, and slacks are in ps. The area is the die's
+bounding box, S squared in um^2, and the cell areas, utilization and tile
+densities of each run are in its record. Overflow and the DRC count stay "not
+run" until the design is routed.
+
+=== ======================================= ============= ===== === ==== ======== ========= ======
+run commit or state                         stage reached WNS   TNS hold overflow DRC count area
+=== ======================================= ============= ===== === ==== ======== ========= ======
+01  netlist dba3eec, S from the netlist     placement     +18.7 0   +7.6 not run  not run   61,167
+02  as 01, S from the placed area of run 01 placement     +22.3 0   +7.4 not run  not run   64,141
+03  as 02, PLACE_DENSITY 0.52               placement     +20.2 0   +7.6 not run  not run   64,141
+04  as 03, CENTRAL_COLUMN 28                placement     +20.5 0   +7.2 not run  not run   64,141
+05  as 03, tile blockages at 80%            placement     +20.5 0   +7.3 not run  not run   64,141
+06  as 03, S from the placed area of run 03 placement     +20.2 0   +7.3 not run  not run   64,414
+07  netlist f4ea741 (RTL of 592dd6c), as 06 placement     +16.1 0   +7.2 not run  not run   64,414
+08  as 07, S from the placed area of run 07 placement     +19.8 0   +7.2 not run  not run   63,867
+09  as 08, PLACE_DENSITY 0.60               placement     +19.6 0   +7.1 not run  not run   63,867
+10  as 08, CORE_UTILIZATION 60              placement     +19.2 0   +7.2 not run  not run   66,070
+=== ======================================= ============= ===== === ==== ======== ========= ======
+
+Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
+which was synthesized from an earlier state of the RTL than commit 592dd6c.
+Runs 07 to 10 place the netlist of the RTL at 592dd6c (prefix f4ea741, 78,428
+cells). The records are:
+
+- ``01_first_placement.rst``
+- ``02_placed_area.rst``
+- ``03_place_density.rst``
+- ``04_narrow_column.rst``
+- ``05_tile_blockage.rst``
+- ``08_current_netlist.rst`` (runs 06 to 10)
+
+The layout picture ``doc/dml_doa_placed.png`` is that of run 08.
