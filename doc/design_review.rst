@@ -34,6 +34,8 @@ edge, the SRAM read path and the single port register at each pin.
        reduction, sequencer and result queue. Each tile must stay within 45%
        density at placement.
      - The floorplan check reports density per tile on the placed design.
+       Run 08 gives 46.5 to 47.7%, because the lanes synthesize to about
+       2,550 um^2 a tile, and the item is open.
    * - DR-2
      - A pointer behind a clock gate enabled only by its commit strobe keeps
        its power-up value through rst_n, because a synchronous reset never
@@ -42,7 +44,8 @@ edge, the SRAM read path and the single port register at each pin.
      - high
      - Every gate whose group holds a reset register is enabled by its
        enable or the domain's reset.
-     - The four-state simulation (no control output unknown after reset).
+     - The four-state reset check (make xcheck: no control output unknown
+       after reset, on the RTL and the synthesized netlist).
        Bench run resets, which resets each domain alone in mid-traffic and
        reads every status register after.
    * - DR-3
@@ -53,7 +56,7 @@ edge, the SRAM read path and the single port register at each pin.
      - A load is 8 x N beats from a beat with steer_tuser set. Beats before
        a start marker or past the length are dropped and counted, as is a
        misplaced TLAST.
-     - Bench run load_framing: lost TLAST, early TLAST, rst_n in mid-load
+     - Bench run framing: lost TLAST, early TLAST, rst_n in mid-load
        followed by a new load, and a load that wraps past point 255.
    * - DR-4
      - During a burst the ingress writes bank j mod 4 every cycle while the
@@ -62,7 +65,7 @@ edge, the SRAM read path and the single port register at each pin.
      - medium
      - The ingress always wins. The load reads the other three banks and
        takes at most six cycles.
-     - Bench run ingress_overlap: back-to-back packets during every snapshot
+     - Bench run snapshot: back-to-back packets during every snapshot
        load, every result bit-exact.
    * - DR-5
      - A reload granted only between detections gets 30 to 45 beats a gap,
@@ -82,7 +85,7 @@ edge, the SRAM read path and the single port register at each pin.
      - rst_n is synchronized into reg_clk. While the clk domain is in reset,
        accesses to its registers are refused at once (writes discarded,
        reads zero) and counted in REFUSED on the reg_clk side.
-     - Bench run clk_stopped: rst_n held and clk stopped during reads and
+     - Bench run refusal: rst_n held and clk stopped during reads and
        writes, then an access in the first cycle after each reset ends.
    * - DR-7
      - An all-zero grid, or one with a single non-zero point, leaves a pass
@@ -91,7 +94,7 @@ edge, the SRAM read path and the single port register at each pin.
      - medium
      - Without a valid candidate the divide is skipped, the likelihood is 0
        and a no-target flag is set in the result.
-     - Bench run degenerate: an all-zero grid and a single non-zero grid
+     - Bench run grids: an all-zero grid and a single non-zero grid
        point. Model self-checks.
    * - DR-8
      - With scan_en held at 1 the timer passes no edge through the clock
@@ -124,13 +127,14 @@ edge, the SRAM read path and the single port register at each pin.
        the specification's longest set_max_delay of 0.694 ns.
      - low
      - A fixed 0.694 ns bound with -ignore_clock_latency in both modes.
-     - Early sign-off run on the placed design in both modes.
+     - Early sign-off run on the placed design in both modes, in CI.
    * - DR-12
      - LANES = 6 gives 5 rows a lane, so elements 30 and 31 are never loaded
        and no lane matches a steering bank, without an error.
      - low
      - Elaboration stops unless LANES is 4 or 8.
-     - CI elaborates with LANES = 6 and expects the failure.
+     - The LANES check in CI (make lanes-check) elaborates with LANES = 6
+       and expects the failure, and with LANES = 4 and expects success.
    * - DR-13
      - A grid from -90 to +90 degrees holds the same vector at points 0 and
        255. With a target at endfire picked as the fixed vector, candidate
@@ -142,5 +146,5 @@ edge, the SRAM read path and the single port register at each pin.
      - A candidate is valid only when d is at least 256, a bound above the
        rounding noise of Gram-Schmidt (d of at most 94) and far below any
        genuine grid neighbour.
-     - Bench run degenerate with the endfire grid and detection. Model
+     - Bench run grids with the endfire grid and detection. Model
        self-check of the same case.

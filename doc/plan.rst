@@ -220,3 +220,125 @@ registers are the exception. They use load-enable multiplexers and no gate,
 so that they stay on plain leaves of one clock branch. The scan ports stand in
 the RTL with the outputs tied low, and scan insertion after the floorplan
 connects them.
+
+Size and lane count
+-------------------
+
+The first synthesis of the whole design at LANES = 8 gave 79,053 cells, and
+the RTL of commit 592dd6c gives 78,428 cells with 18,288 registers, at the slow
+corner with registers kept (about 5% more cells than a free synthesis). By
+unit:
+
+============================== =======
+unit                           cells
+============================== =======
+lanes (8)                      33,185
+register-file slices (8)       23,096
+compare_unit                    5,726
+steering-bank wrappers (8)      3,496
+reduce_tree                     2,493
+det_ingress                     2,173
+sequencer                       1,778
+result_queue                    1,209
+steer_loader                    1,176
+det_buffer                      1,035
+csr                               920
+accumulate                        733
+likelihood_div                    687
+reg_port                          369
+coef_unit                         338
+============================== =======
+
+LANES stays at 8, the planned value. It is the value nearest to the estimate
+of 85,000 cells, since 4 lanes give about 54,700, and it is the only one at
+which the specification's throughput figures (16 cycles a candidate, 18,000 a
+detection) apply. Placement adds taps, port buffers and repair buffers, and
+the placed design holds about 85,900 cells.
+
+Floorplan
+---------
+
+The outline is a square of side S with its north-east quarter cut out. The
+notch has no rows, cells, routing, power grid or pins. S is set so that the
+placed design (legal, with taps, before the clock tree) uses 62% of the
+L-shaped core:
+
+    S_core^2 = (4/3) * (A_cells + 14,767 um^2) / 0.62
+
+where 14,767 um^2 is the area of the fourteen macros (four 16.72 x 42 um,
+eight 16.72 x 84 um and two 16.72 x 21.6 um). The core margin of 1.08 um is
+added on both sides and S is rounded up to 0.54 um. With the placed cell area
+of 14,423 um^2 (run 07 in runs/) this gives S = 252.72 um, a die of
+63,867 um^2 and 62.1% over the L. The setting PLACED_CELL_AREA in
+flow/config.mk holds that area, so the outline only moves when it is changed.
+
+The lanes are grouped in four pair tiles, each two steering banks with two
+lanes between them. The banks' pins face the lanes (the west bank MY, the east
+bank R0), so the bank read path is one local register stage. A tile is about
+70 um wide and spans its arm above a strip of about 11 um along the south edge,
+with the banks at one end (the south end in the south arm, the north end in
+the north-west arm) and a band of rows at the other.
+
+* In the south arm, tile 0 stands at the west edge, a central column of 34 um
+  follows, and tiles 1 and 2 fill the rest.
+* Tile 3 stands in the east part of the north-west arm, over the central
+  column.
+* The central column holds the reduction tree, accumulators, coefficient
+  unit, sequencer and, at its south end above the res_ pins, the two
+  result-queue macros.
+* The detection buffer (two columns of two macros), the ingress, the compare
+  unit and the divider stand in the west part of the north-west arm, next to
+  the det_ pins.
+* The south strip holds the port registers, the steering distribution
+  registers and the register port.
+
+The plan gave each pair tile about 1,700 um^2 of cells and a density of about
+40%, with a limit of 45% at placement. The lanes, register-file slices and bank
+wrappers synthesize to about 2,550 um^2 a tile, and at 62% over the L the
+tiles hold 46.5 to 47.7% (run 08). Wider tiles, caps on the tiles' density and
+60% utilization were tried (runs 04, 05 and 10) without reaching 45%, so the
+item stays open.
+
+Pins follow the data flow: det_ on the west edge, and steer_, res_, reg_,
+scan_, the clocks and the resets on the south edge, none on the notch's edges.
+The clk pin sits on the south edge at about 0.42 S, below the L's centroid.
+
+The power grid has M1 and M2 follow-pin rails, M5 and M6 straps, M7 straps
+that join M6 to the M8 straps, and M8 and M9 straps that carry the block's
+supply pins. Each macro gets M5 straps over its M4 supply pins. Signals route
+on M2 to M7. The drop analysis takes 4 mW per 256x128 macro, 2.5 mW per 256x64
+and 1.5 mW per 128x64, against 3% on each rail.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+A trunk on upper layers runs from the clk pin to the L's centroid and
+branches to the four tiles and the control region. Each macro clock pin is
+tapped one buffer level above its wrapper registers, about 40 ps early at the
+fast corner, because the macros' 50 ps input hold would otherwise need buffers
+on all 1,546 macro inputs, and the read path gains that time. Port registers
+on each edge share a branch, and the west and south branches are balanced
+against each other, so that every port register stays within 30 ps of the
+mean arrival. The tree is not built yet.
+
+Timing budget
+-------------
+
+A stage has 694 ps, less 20 ps of uncertainty, 5% OCV and the register
+overhead, which leaves about 550 ps of logic and wire at the slow corner. The
+SRAM read takes 218 ps plus the 10% derate of a typical-only view to its
+output register. The multipliers take two stages, and the cross-multiplication
+of the compare unit is iterative, 3 bits a step. The det_ inputs have about
+420 ps after their 250 ps budget, the steer_ inputs about 290 ps and the res_
+outputs about 340 ps, so each is a single register at the pin. Long
+broadcasts (register-file addresses, coefficient, snapshot rows, steering load
+data) are pipelined by replicated registers near their loads. SLVT stays at or
+below 32% of the cells, with flops and clock gates in LVT.
+
+At placement (run 08) the worst setup slack is +19.8 ps at the slow corner
+with ideal clocks. The tightest stages are the first stage of the lane
+multiplier (register-file read to partial products) and the compare unit's
+79 x 3-bit step.
+
+Flat timing across a hierarchy does not apply, because dml_doa is one flat
+level.
