@@ -1620,14 +1620,25 @@ module dml_doa_tb;
     expect_counters(1, 3, 0);
     expect_work(0);
 
-    // rst_n while clk is stopped
+    // clk stops under a write, then rst_n falls
     wait_cycles(10);
+    @(reg_tick);
+    reg_request(1'b1, ADDR_STEER_POINTS, 32'h5A);
+    @(reg_tick);
     clk_running = 1'b0;
-    wait_reg_cycles(2);
+    @(reg_tick);
     assert_clk_reset();
+    reg_complete(1'b1, ADDR_STEER_POINTS, value, 24);
     wait_reg_cycles(4);
     refusing = 1'b1;
     expect_register(ADDR_PORT_STATUS, 32'd1);
+    read_register(ADDR_REFUSED, value);
+    if (value != refused && value != refused + 1) begin
+      fail($sformatf("REFUSED %0d after a write cut by a stopped clk and rst_n, %0d before", value, refused));
+    end
+    outcome = (value == refused) ? "completed" : "refused";
+    $display("the write under way when clk stopped was %s", outcome);
+    refused = value;
     expect_register(ADDR_CTRL, 32'd0);
     write_register(ADDR_STEER_POINTS, 32'h99);
     expect_register(ADDR_REFUSED, refused + 2);
