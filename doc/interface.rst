@@ -117,7 +117,10 @@ A load holds the grid from its first beat to its last. A detection already
 running when a load's first beat arrives finishes on the old grid, and the
 load waits for it with steer_tready low. No detection starts while a load
 holds the grid. When a load and a detection both wait for the grid, the load
-goes first. Every detection is therefore estimated on exactly one grid. The
+goes first. Every detection is therefore estimated on exactly one grid.
+A load that waits for the grid is taken into the port's registers for up to
+four beats before steer_tready falls. A load that does not wait is taken at
+one beat a cycle, after one idle cycle at its first beat. The
 grid memory keeps its contents through every reset, and a load cut short by
 a reset or a framing fault leaves the points it has written.
 
@@ -151,8 +154,8 @@ beat    bits   field
 The block queues 128 results. When the queue is full, a finished detection
 waits for room before its result is written, and the next detection does not
 start until then. Detections keep arriving into the detection buffer until it
-too is full. res_tdata and res_tlast hold their value while res_tvalid is
-high and res_tready low.
+too is full. Once res_tvalid is high it stays high, and res_tdata and
+res_tlast hold their value, until the beat is taken.
 
 Register port (``reg_``, reg_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,7 +185,8 @@ Registers
 Addresses are byte addresses. Registers at 0x0000 to 0x7FFC are in the clk
 domain, and those at 0x8000 and above in the reg_clk domain. A read of an
 unmapped address returns zero, and a write to it or to a read-only register
-is ignored. Counters wrap at their width. Writing any value to a counter
+is ignored. Bits outside a register's fields read zero. Counters wrap at
+their width. Writing any value to a counter
 clears it, and when the block counts an event in the same clk cycle as the
 clearing write, the write wins and the event is not counted.
 
@@ -299,7 +303,12 @@ register write and hardware update  the write wins in that cycle (counters)
 of one register
 STEER_BASE or STEER_POINTS written  the running load keeps the values read
 during a load                       at its first beat
-access during a clk reset           refused at once, counted in REFUSED
+access during a clk reset           refused at once, counted in REFUSED,
+                                    whether the address is mapped or not
 access during a reg_clk reset       held until the reset ends, then served
-first cycle after either reset      served normally
+first cycle after either reset      beats and reg_clk-domain accesses are
+                                    served normally; a clk-domain access is
+                                    refused until PORT_STATUS.CLK_RESET
+                                    clears, two to three reg_clk cycles after
+                                    rst_n rises, and served after that
 =================================== =========================================
