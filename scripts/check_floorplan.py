@@ -293,6 +293,16 @@ def main():
             fail(f"memory {name} is {ORIENTATIONS.get(orient, orient)}, not R0 or MY", "floorplan_macros")
         if (x - core[0]) % site or (y - core[1]) % row_height:
             fail(f"memory {name} is off the site and row grid", "floorplan_macros")
+        box = box_of(name)
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            fail(f"memory {name} reaches outside the core", "floorplan_macros")
+        if status not in ("FIXED", "PLACED"):
+            fail(f"memory {name} is {status}", "floorplan_macros")
+    for index, name in enumerate(macro_names):
+        for other in macro_names[index + 1:]:
+            one, two = box_of(name), box_of(other)
+            if one[0] < two[2] and two[0] < one[2] and one[1] < two[3] and two[1] < one[3]:
+                fail(f"memories {name} and {other} overlap", "floorplan_macros")
 
     # pair tiles: two steering banks with the lanes between them
     banks = sorted((name for name in macro_names if "u_steer_bank" in name),
