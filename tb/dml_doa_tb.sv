@@ -1587,10 +1587,7 @@ module dml_doa_tb;
     expect_register(16'h8008, 32'd0);
     expect_register(ADDR_REFUSED, refused + 7);
     expect_register(16'h0040, 32'd0);
-    read_register(ADDR_REFUSED, value);
-    if (value != refused + 7 && value != refused + 8) begin
-      fail($sformatf("REFUSED %0d after a read of an unmapped clk-domain address", value));
-    end
+    expect_register(ADDR_REFUSED, refused + 8);
     write_register(ADDR_REFUSED, 32'hFFFF_FFFF);
     expect_register(ADDR_REFUSED, 32'd0);
 
