@@ -21,6 +21,7 @@ run commit or state                         stage reached WNS   TNS hold overflo
 08  as 07, S from the placed area of run 07 placement     +19.8 0   +7.2 not run  not run   63,867
 09  as 08, PLACE_DENSITY 0.60               placement     +19.6 0   +7.1 not run  not run   63,867
 10  as 08, CORE_UTILIZATION 60              placement     +19.2 0   +7.2 not run  not run   66,070
+11  c347063, clean checkout, make ci        placement     +19.8 0   +7.2 not run  not run   63,867
 === ======================================= ============= ===== === ==== ======== ========= ======
 
 Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
@@ -34,5 +35,6 @@ cells). The records are:
 - ``04_narrow_column.rst``
 - ``05_tile_blockage.rst``
 - ``08_current_netlist.rst`` (runs 06 to 10)
+- ``11_clean_checkout.rst``
 
 The layout picture ``doc/dml_doa_placed.png`` is that of run 08.
