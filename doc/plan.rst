@@ -184,8 +184,14 @@ is an estimate.
 
 The detection buffer is single ported. The ingress always wins its bank, and
 it writes one bank a cycle, so the snapshot load reads the other three and
-takes at most six cycles. A steering load holds all eight steering banks from
-its first beat to its last, and no detection starts meanwhile.
+takes at most six cycles. The words pass through a 256-bit register in the
+sequencer into 1,024 bits of staging registers in the lanes (each lane keeps
+its own words), and every lane writes its rows of V0 through W0 once all 16
+words have arrived. The staging costs about 1,300 flops more than staging in
+the steering banks' output registers would, most of them inside the pair
+tiles, and is a candidate for the area that the tiles lack (see Floorplan). A
+steering load holds all eight steering banks from its first beat to its last,
+and no detection starts meanwhile.
 
 Clocks, resets and modes
 ------------------------
