@@ -48,3 +48,54 @@ lanes-check: $(XCHECK)/models/models.done
 	fi
 	@grep -q 'error.*LANES' $(XCHECK)/lanes_6.log || { tail -20 $(XCHECK)/lanes_6.log; echo "lanes-check: LANES = 6 failed for another reason"; exit 1; }
 	@echo "lanes-check: LANES = 4 elaborated, LANES = 6 refused"
+
+# Scan shift through every chain of a stitched netlist
+
+SCAN := $(BUILD)/scan
+SCAN_NETLIST ?= $(RESULTS)/final.v
+SCAN_SEED ?= 1
+SCAN_CUT_CHAIN ?= 3
+SCAN_MODELS = $(XCHECK)/models/lvt/*.v $(XCHECK)/models/slvt/*.v $(SCAN)/models/*.v $(RTL_MODELS)
+SCAN_TRACE = python3 scripts/scan_chains.py --models $(SCAN_MODELS) \
+    --clock clk=$(SCAN_CHAINS_CLK) --clock reg_clk=$(SCAN_CHAINS_REG_CLK)
+SCAN_INPUTS = $(SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv \
+    $(XCHECK)/models/models.done $(SCAN)/models/models.done
+
+.PHONY: scan-sim scan-sim-broken
+
+# Tap and fill cells have no pins, and the platform's empty models carry RVT names alone.
+$(SCAN)/models/models.done: $(PLATFORM_DIR)/verilog/stdcell/empty.v
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $(@D)/empty_L.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $(@D)/empty_SL.v
+	touch $@
+
+define scan_shift
+	$(SIM) $(1) $(SCAN_MODELS) tb/scan_shift_tb.sv --top scan_shift_tb --seed $(SCAN_SEED) -f $(2)/chains.args \
+	    > $(2)/sim.log 2>&1
+endef
+
+scan-sim: $(SCAN_INPUTS)
+	@mkdir -p $(SCAN)/run
+	$(SCAN_TRACE) $(SCAN_NETLIST) --out $(SCAN)/run
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN)/run) || { grep -v warning $(SCAN)/run/sim.log | tail -20; exit 1; }
+	@grep -q 'SCAN PASS' $(SCAN)/run/sim.log || { tail -20 $(SCAN)/run/sim.log; exit 1; }
+	@grep -E '^chain|SCAN PASS' $(SCAN)/run/sim.log
+
+# One chain is cut and must fail, both in the trace and in the simulation against the intact figures.
+scan-sim-broken: $(SCAN_INPUTS)
+	@mkdir -p $(SCAN)/broken
+	$(SCAN_TRACE) $(SCAN_NETLIST) --out $(SCAN)/broken --cut-chain $(SCAN_CUT_CHAIN) --cut-copy $(SCAN)/broken/cut.v
+	@if $(SCAN_TRACE) $(SCAN)/broken/cut.v --out $(SCAN)/broken/retrace > $(SCAN)/broken/retrace.log 2>&1; then \
+	    echo "scan-sim-broken: the trace took the cut netlist"; exit 1; \
+	fi
+	@grep 'chain $(SCAN_CUT_CHAIN):' $(SCAN)/broken/retrace.log
+	@if $(call scan_shift,$(SCAN)/broken/cut.v,$(SCAN)/broken); then \
+	    echo "scan-sim-broken: the simulation passed the cut chain"; exit 1; \
+	fi
+	@grep -q 'SCAN FAIL' $(SCAN)/broken/sim.log && grep -q 'chain $(SCAN_CUT_CHAIN) cycle' $(SCAN)/broken/sim.log \
+	    && test $$(grep -c ' 0 mismatches$$' $(SCAN)/broken/sim.log) -eq $$(($(SCAN_CHAINS_CLK) + $(SCAN_CHAINS_REG_CLK) - 1)) \
+	    || { grep -v warning $(SCAN)/broken/sim.log | tail -20; echo "scan-sim-broken: failed for another reason"; exit 1; }
+	@grep -E '^chain $(SCAN_CUT_CHAIN) on|SCAN FAIL' $(SCAN)/broken/sim.log
+	@echo "scan-sim-broken: the cut chain $(SCAN_CUT_CHAIN) failed, as it must"

@@ -2,6 +2,7 @@
 
 SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -no_init -exit
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 tool-versions:
 	@gatesyn --version
