@@ -1,0 +1,85 @@
+# Hand-off views of the final layout
+
+VIEWS ?= $(BUILD)/views
+VIEWS_DB ?= $(RESULTS)/final.odb
+VIEWS_THREADS ?= 4
+VIEWS_CORNERS := slow fast
+
+# A database without a tree or routing takes VIEWS_CLOCK_TREE=0 and VIEWS_PARASITICS=placement.
+VIEWS_CLOCK_TREE ?= 1
+VIEWS_PARASITICS ?= spef
+
+# The kit's extraction rules hold a single model, so both corners get the same wires.
+VIEWS_EXTRACTION_MODEL_slow ?= 0
+VIEWS_EXTRACTION_MODEL_fast ?= 0
+
+VIEWS_VARS = VIEWS_DB VIEWS_CLOCK_TREE VIEWS_PARASITICS VIEWS_EXTRACTION_MODEL_slow VIEWS_EXTRACTION_MODEL_fast
+
+ifeq ($(VIEWS_PARASITICS),spef)
+views_wires = $(VIEWS)/$(TOP)_$(1).spef
+views_model_wires = $(VIEWS)/$(TOP)_%.spef
+else ifeq ($(VIEWS_PARASITICS),placement)
+views_wires = placement
+else
+$(error VIEWS_PARASITICS is $(VIEWS_PARASITICS), not spef or placement)
+endif
+
+VIEWS_LEF := $(VIEWS)/$(TOP).lef
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEWS_NETLIST := $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+VIEWS_SDC := $(VIEWS)/$(TOP).sdc
+
+.PHONY: views lef liberty netlist spef sdc
+
+views: $(RESULTS)/final.gds lef liberty netlist spef sdc
+lef: $(VIEWS_LEF)
+liberty: $(VIEWS_LIBERTY)
+netlist: $(VIEWS_NETLIST)
+spef: $(VIEWS_SPEF)
+sdc: $(VIEWS_SDC)
+
+# A step fails on the tool's exit status, and again on any output that is missing or empty.
+define view_step
+	@mkdir -p $(VIEWS)/logs
+	@rm -f $(4)
+	INPUT_DB=$(VIEWS_DB) THREADS=$(VIEWS_THREADS) $(2) $(LAYOUT) flow/view_$(1).tcl > $(VIEWS)/logs/$(3).log 2>&1 \
+	    || { tail -20 $(VIEWS)/logs/$(3).log; exit 1; }
+	@for output in $(4); do test -s $$output || { echo "$$output is missing or empty"; exit 1; }; done
+endef
+
+$(VIEWS)/views.sum: flow/libraries.tcl FORCE
+	$(call content_sum,$(VIEWS_VARS))
+
+# abstract
+$(VIEWS_LEF): $(VIEWS_DB) $(VIEWS)/views.sum flow/view_lef.tcl scripts/check_abstract.py
+	$(call view_step,lef,LEF_OUT=$@,lef,$@)
+	python3 scripts/check_abstract.py $@ --macro $(TOP) --layers M1 M2 M3 M4 M5 M6 M7 M8 M9
+
+# timing models, one session a corner
+$(VIEWS)/$(TOP)_model.sdc: constraints/func.sdc scripts/sdc_without_driving_cell.py
+	@mkdir -p $(@D)
+	python3 scripts/sdc_without_driving_cell.py $< --out $@
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_liberty.tcl $(VIEWS)/$(TOP)_model.sdc $(views_model_wires)
+	$(call view_step,liberty,CORNER=$* PARASITICS=$(call views_wires,$*) CLOCK_TREE_BUILT=$(VIEWS_CLOCK_TREE) \
+	    CONSTRAINTS=$(VIEWS)/$(TOP)_model.sdc LIBERTY_OUT=$@,liberty_$*,$@)
+	grep -q '^ *cell *( *"\?$(TOP)"\? *)' $@
+
+# netlists
+$(VIEWS_NETLIST) &: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_netlist.tcl
+	$(call view_step,netlist,VERILOG_OUT=$(VIEWS)/$(TOP).v VERILOG_PG_OUT=$(VIEWS)/$(TOP)_pg.v,netlist,$(VIEWS_NETLIST))
+	for netlist in $(VIEWS_NETLIST); do grep -q '^module $(TOP)' $$netlist || { echo "$$netlist: no module $(TOP)"; exit 1; }; done
+
+# parasitics
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_spef.tcl
+	$(call view_step,spef,CORNER=$* EXTRACTION_MODEL=$(VIEWS_EXTRACTION_MODEL_$*) SPEF_OUT=$@,spef_$*,$@)
+	grep -q '^\*D_NET' $@
+
+# constraints, with the wires of the slow corner
+$(VIEWS_SDC): $(VIEWS_DB) $(VIEWS)/views.sum flow/view_sdc.tcl constraints/func.sdc \
+              $(filter-out placement,$(call views_wires,slow))
+	$(call view_step,sdc,CORNER=slow PARASITICS=$(call views_wires,slow) CLOCK_TREE_BUILT=$(VIEWS_CLOCK_TREE) \
+	    CONSTRAINTS=constraints/func.sdc SDC_OUT=$@,sdc,$@)
+	grep -q 'create_clock.*-name clk ' $@
+	grep -q 'create_clock.*-name reg_clk ' $@
