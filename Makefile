@@ -1,4 +1,4 @@
-# dml_doa: synthesis, floorplan, scan, power grid and placement
+# dml_doa: synthesis, floorplan, scan, power grid, placement, clock tree, routing and GDS
 
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 8
@@ -19,9 +19,9 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 export NETLIST ?= $(SYN)/dml_doa.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place report picture check early clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route gds report picture check early clean FORCE
 
-all: place report picture check
+all: gds report picture check
 
 # A stage reruns when the sum of its inputs (files, settings and the sum of the stage
 # before) changes; file dates alone do not count.
@@ -33,7 +33,7 @@ endef
 
 define layout_stage
 	@mkdir -p $(LOGS) $(REPORTS)
-	INPUT_DB=$(2) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	$(3) INPUT_DB=$(2) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
 # synthesis
@@ -115,6 +115,55 @@ $(STAMPS)/repair_timing.sum: $(STAMPS)/detail_place.sum $(RESULTS)/8_detail_plac
 $(RESULTS)/9_repair_timing.odb: $(STAMPS)/repair_timing.sum
 	$(call layout_stage,repair_timing,$(RESULTS)/8_detail_place.odb)
 
+# Stages behind the tree load both corners and read the constraints with the tree built.
+POST_CTS = LOAD_CORNERS=1 CLOCK_TREE_BUILT=1
+
+# clock tree
+cts: $(RESULTS)/11_repair_clock.odb
+
+$(STAMPS)/clock_tree.sum: $(STAMPS)/repair_timing.sum $(RESULTS)/9_repair_timing.odb flow/clock_tree.tcl flow/corners.tcl $(LAYOUT_HOOKS) FORCE
+	$(call content_sum,$(CLOCK_VARS))
+
+$(RESULTS)/10_clock_tree.odb: $(STAMPS)/clock_tree.sum
+	$(call layout_stage,clock_tree,$(RESULTS)/9_repair_timing.odb,LOAD_CORNERS=1)
+
+$(STAMPS)/repair_clock.sum: $(STAMPS)/clock_tree.sum $(RESULTS)/10_clock_tree.odb flow/repair_clock.tcl FORCE
+	$(call content_sum,$(REPAIR_VARS))
+
+$(RESULTS)/11_repair_clock.odb: $(STAMPS)/repair_clock.sum
+	$(call layout_stage,repair_clock,$(RESULTS)/10_clock_tree.odb,$(POST_CTS))
+
+# routing
+route: $(RESULTS)/13_detail_route.odb
+
+$(STAMPS)/global_route.sum: $(STAMPS)/repair_clock.sum $(RESULTS)/11_repair_clock.odb flow/global_route.tcl FORCE
+	$(call content_sum,$(ROUTE_VARS) $(REPAIR_VARS))
+
+$(RESULTS)/12_global_route.odb: $(STAMPS)/global_route.sum
+	$(call layout_stage,global_route,$(RESULTS)/11_repair_clock.odb,$(POST_CTS))
+
+$(STAMPS)/detail_route.sum: $(STAMPS)/global_route.sum $(RESULTS)/12_global_route.odb flow/detail_route.tcl FORCE
+	$(call content_sum,)
+
+$(RESULTS)/13_detail_route.odb: $(STAMPS)/detail_route.sum
+	$(call layout_stage,detail_route,$(RESULTS)/12_global_route.odb,$(POST_CTS))
+
+# fillers and the final database, DEF and netlist
+$(STAMPS)/finish.sum: $(STAMPS)/detail_route.sum $(RESULTS)/13_detail_route.odb flow/finish.tcl FORCE
+	$(call content_sum,FILL_CELLS)
+
+$(RESULTS)/final.odb: $(STAMPS)/finish.sum
+	$(call layout_stage,finish,$(RESULTS)/13_detail_route.odb,$(POST_CTS))
+
+$(RESULTS)/final.def $(RESULTS)/final.v: $(RESULTS)/final.odb
+
+# GDS: the cells' and memories' layouts merged into the routed DEF
+gds: $(RESULTS)/final.gds
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(RESULTS)/final.def --out $@ > $(LOGS)/merge_gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/merge_gds.log; exit 1; }
+
 # timing of the placed design
 report: $(REPORTS)/placed_slack.txt
 
@@ -142,6 +191,9 @@ clean:
 
 # equivalence and simulation checks
 include tools/equivalence.mk tools/sim.mk
+
+# hand-off views and the register file report
+include flow/views.mk flow/regfile.mk
 
 # everything that CI runs, stopping at the first failure
 .PHONY: ci

@@ -125,7 +125,7 @@ foreach tile $tiles west {0 2 4 6} east {1 3 5 7} {
 # detection buffer: two columns of two in the north-west arm, pins facing each other
 set det_width [[[lindex $det_banks 0] getMaster] getWidth]
 set det_height [[[lindex $det_banks 0] getMaster] getHeight]
-set det_step [expr {int(ceil(($det_height + $halo) / double($row_height))) * $row_height}]
+set det_step [expr {int(ceil(($det_height + $halo) / double(8 * $row_height))) * 8 * $row_height}]
 set det_top [expr {$margin + ($side - 2 * $margin - $det_height) / $row_height * $row_height}]
 set det_columns [list \
     [list MY $margin] \
@@ -139,10 +139,32 @@ set det_bottom [expr {$det_top - $det_step}]
 
 # result queue: south end of the central column, pins facing the column
 set queue_height [[[lindex $queue_banks 0] getMaster] getHeight]
-set queue_step [expr {int(ceil(($queue_height + $halo) / double($row_height))) * $row_height}]
+set queue_step [expr {int(ceil(($queue_height + $halo) / double(8 * $row_height))) * 8 * $row_height}]
 foreach inst $queue_banks index {0 1} {
     $inst setOrient MY
     $inst setLocation [snap_to_site [expr {$column_west + $inset}]] [expr {$strip_top + $index * $queue_step}]
+}
+
+# The memories' pins lie on M4 at the track pitch from their origin, and the router
+# reaches only pins on a track. Each memory moves by whole rows until its pins are on
+# the M4 tracks: upward in the south half and downward in the north half. The stacked
+# pairs above are eight rows apart, so both of a pair move alike.
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+foreach inst [concat $steer_banks $det_banks $queue_banks] {
+    set pin_y ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        lassign [$iterm getAvgXY] found x pin_y
+        break
+    }
+    lassign [$inst getLocation] x y
+    set direction [expr {$y < $half ? 1 : -1}]
+    for {set rows 0} {$rows < 8} {incr rows} {
+        set shift [expr {$direction * $rows * $row_height}]
+        if {[lsearch -exact -integer $m4_tracks [expr {$pin_y + $shift}]] >= 0} break
+    }
+    if {$rows == 8} { error "Floorplan: no row puts the pins of [$inst getName] on the M4 tracks" }
+    $inst setLocation $x [expr {$y + $shift}]
 }
 
 foreach inst [concat $steer_banks $det_banks $queue_banks] {

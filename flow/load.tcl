@@ -1,8 +1,19 @@
 # Database of the previous stage, with its libraries, constraints and wire values
 
 set_thread_count $::env(THREADS)
-source flow/libraries.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+if {[info exists ::env(LOAD_CORNERS)] && $::env(LOAD_CORNERS)} {
+    source flow/corners.tcl
+} else {
+    source flow/libraries.tcl
+}
 read_db $::env(INPUT_DB)
+# Behind a built tree the constraints measure port budgets from the registers' mean arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

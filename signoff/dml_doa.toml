@@ -1,10 +1,14 @@
 include = "signoff/dml_doa.limits.toml"
 design = "design.json"
 
+# A copy of a finished layout can be judged while the flow goes on: -D layout=FOLDER
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/syn/dml_doa.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

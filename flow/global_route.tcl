@@ -1,0 +1,37 @@
+# Global route, antenna repair and setup repair on the routed estimates
+
+source flow/load.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+# M2 and M3 carry the cells' pin access and the memories' pin escapes, so they keep more room.
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
+global_route -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+check_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_after_repair.rpt
+
+# The kit's LEF gives no antenna rules, so this is expected to find nothing.
+repair_antennas
+check_antennas
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+write_db $::env(RESULTS)/12_global_route.odb
+write_guides $::env(RESULTS)/12_global_route.guide

@@ -1,0 +1,28 @@
+# Setup and hold repair behind the built tree, at the slow and fast corners
+
+source flow/load.tcl
+
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+# The port budgets count from the registers' mean arrival, so the constraints are read
+# again once the tree's wires are estimated.
+read_sdc $::env(SDC_FILE)
+
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+write_db $::env(RESULTS)/11_repair_clock.odb
