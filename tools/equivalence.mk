@@ -1,4 +1,4 @@
-# Equivalence of the placed netlist with the RTL, for the Makefile at the root
+# Equivalence of the last netlist of the flow with the RTL, for the Makefile at the root
 
 EQUIV := $(BUILD)/equiv
 EQUIV_BUDGET ?= 1800
@@ -14,8 +14,11 @@ EQUIV_LIBERTY = $(EQUIV_VIEWS:%=$(NLDM)/asap7sc7p5t_%) $(MACROS:%=$(NLDM)/%.lib)
 $(RESULTS)/9_repair_timing.v: $(RESULTS)/9_repair_timing.odb flow/netlist.tcl
 	$(call layout_stage,netlist,$(RESULTS)/9_repair_timing.odb)
 
+# The final netlist by default; EQUIV_NETLIST=$(RESULTS)/9_repair_timing.v takes the placed one.
+EQUIV_NETLIST ?= $(RESULTS)/final.v
+
 # The checker reads its inputs from a folder below the one it runs in.
-$(EQUIV)/in/placed.v: $(RESULTS)/9_repair_timing.v scripts/netlist_without_ports.py
+$(EQUIV)/in/netlist.v: $(EQUIV_NETLIST) scripts/netlist_without_ports.py FORCE
 	@mkdir -p $(@D)
 	python3 scripts/netlist_without_ports.py $< --remove-port scan_out --out $@
 
@@ -43,7 +46,7 @@ $(EQUIV)/job.yaml: tools/equivalence.yaml tools/equivalence.mk
 
 # ASAP7's flops hold the complement of the RTL register, and the reference names its
 # registers by cell, so registers cannot pair one to one: the job is in mode replace.
-equiv: $(EQUIV)/job.yaml $(EQUIV)/in/ref.v $(EQUIV)/in/stages/hints.lec $(EQUIV)/in/placed.v
+equiv: $(EQUIV)/job.yaml $(EQUIV)/in/ref.v $(EQUIV)/in/stages/hints.lec $(EQUIV)/in/netlist.v
 	@cmp -s $(EQUIV)/syn/dml_doa.v $(SYN)/dml_doa.v || \
 	    echo "equiv: note: the hints come from a netlist other than $(SYN)/dml_doa.v"
 	rm -f $(EQUIV)/report.json $(EQUIV)/eqcheck.log
