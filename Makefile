@@ -19,9 +19,13 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
 export NETLIST ?= $(SYN)/dml_doa.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route gds report picture check early clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route gds report picture check early clean FORCE \
+    final-report route-check clock-report vt-check
 
 all: gds report picture check
+
+# hand-off views and the register file report
+include flow/views.mk flow/regfile.mk
 
 # A stage reruns when the sum of its inputs (files, settings and the sum of the stage
 # before) changes; file dates alone do not count.
@@ -121,7 +125,7 @@ POST_CTS = LOAD_CORNERS=1 CLOCK_TREE_BUILT=1
 # clock tree
 cts: $(RESULTS)/11_repair_clock.odb
 
-$(STAMPS)/clock_tree.sum: $(STAMPS)/repair_timing.sum $(RESULTS)/9_repair_timing.odb flow/clock_tree.tcl flow/corners.tcl $(LAYOUT_HOOKS) FORCE
+$(STAMPS)/clock_tree.sum: $(STAMPS)/repair_timing.sum $(RESULTS)/9_repair_timing.odb flow/clock_tree.tcl flow/port_registers.tcl flow/corners.tcl $(LAYOUT_HOOKS) FORCE
 	$(call content_sum,$(CLOCK_VARS))
 
 $(RESULTS)/10_clock_tree.odb: $(STAMPS)/clock_tree.sum
@@ -164,6 +168,29 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def scripts/merge_gds.py
 	python3 scripts/merge_gds.py --def $(RESULTS)/final.def --out $@ > $(LOGS)/merge_gds.log 2>&1 \
 	    || { tail -20 $(LOGS)/merge_gds.log; exit 1; }
 
+# timing of the routed design on extracted parasitics, and the flow's targets on it
+FINAL_SPEF = SPEF_SLOW=$(VIEWS)/$(TOP)_slow.spef SPEF_FAST=$(VIEWS)/$(TOP)_fast.spef
+
+final-report: $(REPORTS)/final_tns.txt
+
+$(REPORTS)/final_tns.txt: $(RESULTS)/final.odb flow/report_final.tcl $(VIEWS_SPEF)
+	$(call layout_stage,report_final,$(RESULTS)/final.odb,$(POST_CTS) $(FINAL_SPEF))
+
+route-check: $(REPORTS)/final_tns.txt scripts/route_check.py
+	python3 scripts/route_check.py --reports $(REPORTS) --logs $(LOGS) --pending signoff/pending
+
+# insertion delay and skew of the trees
+clock-report: $(REPORTS)/clock_summary.txt
+
+$(REPORTS)/clock_summary.txt: $(RESULTS)/final.odb flow/report_clock.tcl flow/port_registers.tcl scripts/clock_summary.py $(VIEWS_SPEF)
+	$(call layout_stage,report_clock,$(RESULTS)/final.odb,$(POST_CTS) $(FINAL_SPEF))
+	python3 scripts/clock_summary.py $(REPORTS)/clock_arrivals.txt --out $@
+
+# Vt mix of the final netlist, taps and fillers left out
+vt-check: $(RESULTS)/final.v
+	python3 scripts/netlist_stats.py $< --macros $(MACROS) --slvt-limit 32 --leave-out 'FILLER|TAPCELL|DECAP' \
+	    --out $(REPORTS)/final_cells_by_unit.txt
+
 # timing of the placed design
 report: $(REPORTS)/placed_slack.txt
 
@@ -192,21 +219,36 @@ clean:
 # equivalence and simulation checks
 include tools/equivalence.mk tools/sim.mk
 
-# hand-off views and the register file report
-include flow/views.mk flow/regfile.mk
 
-# everything that CI runs, stopping at the first failure
-.PHONY: ci
+# everything that CI runs, stopping at the first failure: the function, the full flow through
+# detailed routing, and the checks on its results
+.PHONY: ci signoff
 ci:
 	python3 model/test_model.py
 	python3 model/slot_check.py
 	cases=$$(mktemp -d) && python3 model/gen_cases.py --out $$cases > /dev/null && diff -r $$cases tests/cases \
 	    && rm -rf $$cases && echo "gen_cases: tests/cases reproduced"
-	signoff run signoff/dml_doa.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
-	$(MAKE) place check
+	signoff run signoff/dml_doa.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function -j $(THREADS)
+	$(MAKE) gds check
 	signoff run signoff/dml_doa.toml --early $(RESULTS)/9_repair_timing.def --out $(BUILD)/signoff/early
+	$(MAKE) report
+	python3 scripts/placed_slack.py $(REPORTS)/placed_slack.txt --pending signoff/pending
+	$(MAKE) route-check vt-check
 	$(MAKE) equiv
 	$(MAKE) xcheck
 	$(MAKE) lanes-check
-	$(MAKE) report
-	python3 scripts/placed_slack.py $(REPORTS)/placed_slack.txt --pending signoff/pending
+	$(MAKE) scan-sim
+
+# Sign-off: every stage to GDS and the views, the whole sign-off run, then the project's own
+# checks. Each step runs even when one before it failed, and the target fails at the end.
+SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check regfile-report
+signoff:
+	$(MAKE) gds views
+	failed=""; \
+	signoff run signoff/dml_doa.toml --out $(BUILD)/signoff/dml_doa > $(BUILD)/signoff_run.log 2>&1 || failed="signoff-run"; \
+	tail -60 $(BUILD)/signoff_run.log; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
+	grep -q 'SIGNOFF PASS' $(BUILD)/signoff_run.log || { echo "make signoff: the sign-off run did not pass"; exit 1; }

@@ -56,41 +56,7 @@ for {set tile 0} {$tile < 4} {incr tile} {
     }
 }
 
-# Port registers: the first registers behind each data input and the last before each
-# output, found through the few gates (port buffers, load-enable muxes) between them and the pin.
-proc is_register {inst} {
-    string match SDFH* [[$inst getMaster] getName]
-}
-proc port_registers {patterns} {
-    set block [ord::get_db_block]
-    set found {}
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        if {![llength [lmap pattern $patterns { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
-        set nets [list [$bterm getNet]]
-        set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-            set next {}
-            foreach net $nets {
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal] != $output} continue
-                    set inst [$iterm getInst]
-                    if {[is_register $inst]} {
-                        dict set found [$inst getName] 1
-                        continue
-                    }
-                    foreach other [$inst getITerms] {
-                        if {[$other isOutputSignal] != $output && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
-                            lappend next [$other getNet]
-                        }
-                    }
-                }
-            }
-            set nets $next
-        }
-    }
-    dict keys $found
-}
+source flow/port_registers.tcl
 set port_sets [dict create \
     port_west [port_registers {det_t*}] \
     port_south [port_registers {steer_t* res_t*}]]
@@ -136,10 +102,10 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set centroid [expr {round($side * 5.0 / 12.0)}]
 set root_cell $::env(CLOCK_ROOT_CELL)
 set root [insert_buffer -buffer_cell $root_cell -net [$trunk getName] \
-    -location [location_um $pin_x [expr {[$core yMin] + 2 * $dbu}]] -buffer_name clk_root -net_name clk_trunk]
+    -location [location_um $pin_x [expr {[$core yMin] + 2 * $dbu}]] -buffer_name clk_root_ -net_name clk_trunk_]
 set root_net [[[$block findInst [get_full_name $root]] findITerm Y] getNet]
 set centre [insert_buffer -buffer_cell $root_cell -net [$root_net getName] \
-    -location [location_um $pin_x $centroid] -buffer_name clk_centre -net_name clk_centre]
+    -location [location_um $pin_x $centroid] -buffer_name clk_centre_ -net_name clk_centre_]
 set centre_net [[[$block findInst [get_full_name $centre]] findITerm Y] getNet]
 
 # one buffer for each branch at the centre of its sinks
@@ -156,7 +122,7 @@ dict for {branch iterms} $branch_pins {
     set pins [lmap iterm $iterms { get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }]
     set buffer [insert_buffer -buffer_cell $root_cell -load_pins [get_pins $pins] \
         -location [location_um [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
-        -buffer_name clk_branch_$branch -net_name clk_$branch]
+        -buffer_name clk_branch_${branch}_ -net_name clk_${branch}_]
     set net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
     lappend branch_nets [$net getName]
     puts [format "Clock tree: branch %-10s %5d sinks" $branch $count]

@@ -14,6 +14,11 @@ if {[info exists ::env(SPEF_SLOW)]} {
 }
 read_sdc $::env(SDC_FILE)
 
+source flow/port_registers.tcl
+foreach name [port_registers {det_t* steer_t* res_t*}] {
+    set port_register($name) 1
+}
+
 # branch of a clock pin: the first trunk buffer (clk_branch_*, clk_centre, clk_root) above it
 set block [ord::get_db_block]
 proc branch_of {iterm} {
@@ -26,7 +31,7 @@ proc branch_of {iterm} {
             if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
         }
         if {$driver eq ""} { return none }
-        if {[regexp {^clk_branch_([a-z_0-9]+?)\d*$} [$driver getName] -> branch]} { return $branch }
+        if {[regexp {^clk_branch_([a-z_0-9]+)_\d+$} [$driver getName] -> branch]} { return $branch }
         set input [$driver findITerm A]
         if {$input eq "NULL"} { set input [$driver findITerm CLK] }
         if {$input eq "NULL"} { return none }
@@ -51,11 +56,13 @@ foreach clock {clk reg_clk} {
             set kind memory
         } elseif {[string match ICG* [$master getName]]} {
             set kind gate
+        } elseif {[info exists port_register([$inst getName])]} {
+            set kind port
         }
         set iterm [$inst findITerm [lindex [split $name /] end]]
         set branch [branch_of $iterm]
         foreach corner {slow fast} {
-            set text [report_arrival -scene $corner -digits 2 $pin]
+            with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]
             set at [string first $head $text]
             if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
                 error "Clock report: no arrival of $clock at $name ($corner)"

@@ -6,7 +6,6 @@ import statistics
 import sys
 from collections import defaultdict
 
-PORT_BRANCHES = ("port_west", "port_south")
 
 
 def read_arrivals(path):
@@ -55,7 +54,7 @@ def main():
 
     for corner in corners:
         for clock in ("clk", "reg_clk"):
-            registers = [row for row in rows if row[0] == corner and row[1] == clock and row[2] == "register"]
+            registers = [row for row in rows if row[0] == corner and row[1] == clock and row[2] in ("register", "port")]
             if not registers:
                 continue
             late = [row[6] for row in registers]
@@ -71,9 +70,9 @@ def main():
             if clock != "clk":
                 continue
 
-            ports = [row[6] for row in registers if row[3] in PORT_BRANCHES]
+            ports = [row[6] for row in registers if row[2] == "port"]
             if not ports:
-                failures.append(f"{corner}: no port registers on the port branches")
+                failures.append(f"{corner}: no port registers")
             else:
                 mean = statistics.mean(ports)
                 window = max(abs(value - mean) for value in ports)

@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--slvt-limit", type=float, required=True, help="largest SLVT share in percent")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--leave-out", default="", metavar="REGEX",
+                        help="masters not counted, such as tap and filler cells of a layout's netlist")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -41,6 +43,8 @@ def main():
     readers = collections.defaultdict(list)
     for master, name, connections in INSTANCE.findall(body):
         if master in ("module", "input", "output", "wire", "assign", "endmodule"):
+            continue
+        if args.leave_out and re.match(args.leave_out, master):
             continue
         name = name.strip()
         cells[name] = master
