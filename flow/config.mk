@@ -12,8 +12,8 @@ SETUP_VARS = MACROS DONT_USE_CELLS
 
 # floorplan
 export CORE_UTILIZATION = 62
-# placed cell area with taps, before the clock tree, of run 07 (S = 253.80 um), in um^2
-export PLACED_CELL_AREA = 14423
+# placed cell area with taps, before the clock tree, of run 13 on the frozen RTL (S = 252.72 um), in um^2
+export PLACED_CELL_AREA = 14378
 export CORE_MARGIN = 1.08
 export NOTCH_MARGIN = 0.54
 export SOUTH_STRIP = 10
