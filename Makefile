@@ -198,11 +198,11 @@ $(REPORTS)/placed_slack.txt: $(RESULTS)/9_repair_timing.odb flow/report_placed.t
 	$(call layout_stage,report_placed,$(RESULTS)/9_repair_timing.odb)
 	python3 scripts/path_summary.py $(REPORTS)/placed_setup_paths.txt > $(REPORTS)/placed_worst_paths.txt
 
-# picture of the placed design
-picture: $(BUILD)/dml_doa_placed.png
+# picture of the routed layout
+picture: $(BUILD)/dml_doa.png
 
-$(BUILD)/dml_doa_placed.png: $(RESULTS)/9_repair_timing.odb
-	PICTURE_DEF=$(RESULTS)/9_repair_timing.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+$(BUILD)/dml_doa.png: $(RESULTS)/final.def flow/picture.tcl
+	PICTURE_DEF=$(RESULTS)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 # floorplan and scan targets on the placed design

@@ -9,6 +9,6 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and pins, without the power grid and tracks
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# cells, pins and the clock tree, without signal wires, the power grid and tracks
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
     -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false} $::env(PICTURE)
