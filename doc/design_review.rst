@@ -34,8 +34,9 @@ edge, the SRAM read path and the single port register at each pin.
        reduction, sequencer and result queue. Each tile must stay within 45%
        density at placement.
      - The floorplan check reports density per tile on the placed design.
-       Run 08 gives 46.5 to 47.7%, because the lanes synthesize to about
-       2,550 um^2 a tile, and the item is open.
+       Run 14 gives 46.5 to 47.5%, because the lanes synthesize to about
+       2,550 um^2 a tile, and the item is open. The routed layout has no
+       overflow against the tracks and no router violation.
    * - DR-2
      - A pointer behind a clock gate enabled only by its commit strobe keeps
        its power-up value through rst_n, because a synchronous reset never
@@ -103,8 +104,9 @@ edge, the SRAM read path and the single port register at each pin.
      - medium
      - The flow repairs against an SDC with scan_en free and its shift
        budget. Only the sign-off shift mode holds scan_en at 1.
-     - Sign-off shift mode on the routed layout, hold at the fast corner,
-       and the scan shift simulation through every chain.
+     - Sign-off shift mode on the routed layout, hold at the fast corner
+       (+5.0 ps, run 14), and the scan shift simulation through every chain
+       of the final netlist (make scan-sim).
    * - DR-9
      - Every macro input misses hold at the fast corner by about 18 ps when
        the macro shares a clock leaf with its wrapper registers, which costs
@@ -113,7 +115,10 @@ edge, the SRAM read path and the single port register at each pin.
      - Macro clock pins are tapped one buffer level above their wrapper
        registers, about 40 ps early at the fast corner.
      - Hold at the fast corner after the clock tree, with the hold-buffer
-       count, in the clock-tree run record.
+       count, in runs 12 and 14: each memory is clocked 40 to 62 ps ahead of
+       its wrapper's registers at FF (run 14), and on the placement of run 12
+       this tap left 159 of the 1,546 memory inputs short of hold before
+       repair. Most of the 10,000 hold buffers lie elsewhere.
    * - DR-10
      - About 275 port data registers behind clock gates arrive about 70 ps
        after the ungated valid and ready registers at the slow corner,
@@ -121,7 +126,9 @@ edge, the SRAM read path and the single port register at each pin.
      - medium
      - Port registers use load-enable multiplexers and no gate, share one
        clock branch per edge, and the west and south branches are balanced.
-     - Port skew in the sign-off clock check at every corner.
+     - Port skew in the sign-off clock check at every corner (16.6 ps at
+       most, run 14) and make clock-report (every port register within
+       10 ps of the port registers' mean).
    * - DR-11
      - A crossing bound of one clk period becomes 10 ns in shift mode, above
        the specification's longest set_max_delay of 0.694 ns.

@@ -273,10 +273,11 @@ L-shaped core:
 
 where 14,767 um^2 is the area of the fourteen macros (four 16.72 x 42 um,
 eight 16.72 x 84 um and two 16.72 x 21.6 um). The core margin of 1.08 um is
-added on both sides and S is rounded up to 0.54 um. With the placed cell area
-of 14,423 um^2 (run 07 in runs/) this gives S = 252.72 um, a die of
-63,867 um^2 and 62.1% over the L. The setting PLACED_CELL_AREA in
-flow/config.mk holds that area, so the outline only moves when it is changed.
+added on both sides and S is rounded up to 0.54 um. The frozen RTL placed at
+14,378 um^2 of cells with taps (run 13 in runs/), which gives S = 252.72 um, a
+die of 63,867 um^2 and 61.9% over the L. The setting PLACED_CELL_AREA in
+flow/config.mk holds that area. The outline was fixed at RTL freeze and does
+not move with later runs.
 
 The lanes are grouped in four pair tiles, each two steering banks with two
 lanes between them. The banks' pins face the lanes (the west bank MY, the east
@@ -301,7 +302,7 @@ the north-west arm) and a band of rows at the other.
 The plan gave each pair tile about 1,700 um^2 of cells and a density of about
 40%, with a limit of 45% at placement. The lanes, register-file slices and bank
 wrappers synthesize to about 2,550 um^2 a tile, and at 62% over the L the
-tiles hold 46.5 to 47.7% (run 08). Wider tiles, caps on the tiles' density and
+tiles hold 46.5 to 47.5% (run 14). Wider tiles, caps on the tiles' density and
 60% utilization were tried (runs 04, 05 and 10) without reaching 45%, so the
 item stays open.
 
@@ -318,14 +319,27 @@ and 1.5 mW per 128x64, against 3% on each rail.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-A trunk on upper layers runs from the clk pin to the L's centroid and
-branches to the four tiles and the control region. Each macro clock pin is
-tapped one buffer level above its wrapper registers, about 40 ps early at the
-fast corner, because the macros' 50 ps input hold would otherwise need buffers
-on all 1,546 macro inputs, and the read path gains that time. Port registers
-on each edge share a branch, and the west and south branches are balanced
-against each other, so that every port register stays within 30 ps of the
-mean arrival. The tree is not built yet.
+The clk tree starts with a root buffer right above the clk pin and a centre
+buffer at the L's centroid (5/12 S from the south and west edges). One branch
+buffer is placed at the centre of each group of sinks: the four pair tiles,
+the control region (everything else), the 83 port registers of the west edge
+and the 200 of the south edge. The tree builder then balances the whole tree
+in one call, with its skew bounded at 25 ps and clock wires estimated on M4 to
+M7. It keeps the trunk and branch buffers but moves about 1,400 sinks of the
+control region and the tiles onto subtrees that it grows from the trunk; the
+port registers all stay on their edge's branch. In run 14, with extracted
+parasitics, the clk insertion delay is 389 to 427 ps at SS and 234 to 265 ps
+at FF, and every port register lies within 10 ps of the port registers' mean
+arrival at both corners. reg_clk has a small tree of its own (84 registers,
+186 to 189 ps at SS).
+
+The memories' clock pins are held off the tree while it is built. Each then
+gets its own buffer at its pin, fed from the net above the leaf buffer of its
+wrapper's write-data gate, so a memory is clocked one buffer level above its
+wrapper's registers. That puts it 40 to 62 ps ahead of them at FF, because the
+macros' 50 ps input hold would otherwise need buffers on all 1,546 memory
+inputs, and the read path gains that time. ``make clock-report`` prints these
+figures from the arrival at every register and memory pin.
 
 Timing budget
 -------------
@@ -344,7 +358,21 @@ below 32% of the cells, with flops and clock gates in LVT.
 At placement (run 08) the worst setup slack is +19.8 ps at the slow corner
 with ideal clocks. The tightest stages are the first stage of the lane
 multiplier (register-file read to partial products) and the compare unit's
-79 x 3-bit step.
+79 x 3-bit step. Routed and extracted (run 14), setup is met by 11.7 ps at SS
+and hold by 5.6 ps at FF in the flow's own timing, with about 10,000 hold
+buffers, most of them on short paths between registers whose branches differ.
+``make regfile-report`` gives the worst slack through each register-file port
+at both corners, as the specification's deliverable asks.
 
 Flat timing across a hierarchy does not apply, because dml_doa is one flat
-level.
+level with no hardened partitions, so the sign-off run's timing of the flat
+layout is already the whole block's.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 592dd6c: no file under rtl/ has changed since,
+and the first full pass to GDS and the whole sign-off run (runs 12 and 14)
+asked for no RTL change. The outline is fixed with it at S = 252.72 um (a die
+of 63,867 um^2). From here on, an RTL change needs a reason from a report, a
+review or a failing test, and a new run record.

@@ -1,12 +1,14 @@
-Placement runs
-==============
+Layout runs
+===========
 
-Each run takes dml_doa from the synthesized netlist to a legal placement with
-taps, port buffers and setup repair, before the clock tree. Timing is read at
-the slow corner with ideal clocks, and slacks are in ps. The area is the die's
-bounding box, S squared in um^2, and the cell areas, utilization and tile
-densities of each run are in its record. Overflow and the DRC count stay "not
-run" until the design is routed.
+Runs 01 to 11 take dml_doa from the synthesized netlist to a legal placement
+with taps, port buffers and setup repair, before the clock tree; their timing
+is read at the slow corner with ideal clocks. From run 12 on, each run goes
+through the clock tree, routing and the GDS, and WNS and hold are the sign-off
+run's (setup at SS, hold at FF, extracted, propagated clocks) where one was
+made, else the flow's own extracted timing. Slacks are in ps. The area is the
+die's bounding box, S squared in um^2. Overflow counts gcell edges short of
+tracks, and the DRC count is the router's.
 
 === ======================================= ============= ===== === ==== ======== ========= ======
 run commit or state                         stage reached WNS   TNS hold overflow DRC count area
@@ -22,6 +24,9 @@ run commit or state                         stage reached WNS   TNS hold overflo
 09  as 08, PLACE_DENSITY 0.60               placement     +19.6 0   +7.1 not run  not run   63,867
 10  as 08, CORE_UTILIZATION 60              placement     +19.2 0   +7.2 not run  not run   66,070
 11  c347063, clean checkout, make ci        placement     +19.8 0   +7.2 not run  not run   63,867
+12  working tree before 2c8e892             GDS, sign-off +15.7 0   +4.8 0        0         63,867
+13  4ddb4d0                                 GDS           +11.7 0   +5.6 0        0         63,867
+14  e26891e, outline frozen                 GDS, sign-off +12.9 0   +5.0 0        0         63,867
 === ======================================= ============= ===== === ==== ======== ========= ======
 
 Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
@@ -36,5 +41,8 @@ cells). The records are:
 - ``05_tile_blockage.rst``
 - ``08_current_netlist.rst`` (runs 06 to 10)
 - ``11_clean_checkout.rst``
+- ``12_first_full_pass.rst`` (the first routed layout and whole sign-off run)
+- ``14_frozen_outline.rst`` (runs 13 and 14)
 
-The layout picture ``doc/dml_doa_placed.png`` is that of run 08.
+The layout picture ``doc/dml_doa.png`` is that of run 14. ``signoff.csv`` holds
+the figures of the sign-off run on run 14, written by ``signoff run --record``.
