@@ -22,14 +22,14 @@ endif
 
 define regfile_corner
 	INPUT_DB=$(REGFILE_DB) CORNER=$(1) PARASITICS=$(2) CLOCK_TREE_BUILT=$(REGFILE_CLOCK_TREE) \
-	    RESULTS=$(REGFILE_DIR) REPORTS=$(REGFILE_DIR) THREADS=$(REGFILE_THREADS) SDC_FILE=constraints/func.sdc \
+	    RESULTS=$(REGFILE_DIR) REPORTS=$(REGFILE_DIR) THREADS=$(REGFILE_THREADS) CONSTRAINTS=constraints/func.sdc \
 	    $(LAYOUT) flow/report_regfile.tcl > $(REGFILE_DIR)/regfile_$(1).log 2>&1 \
 	    || { tail -20 $(REGFILE_DIR)/regfile_$(1).log; exit 1; }
 endef
 
 .PHONY: regfile-report
 regfile-report: $(REGFILE_DB) $(filter-out placement,$(regfile_slow_wires) $(regfile_fast_wires)) \
-                flow/report_regfile.tcl flow/libraries.tcl scripts/regfile_report.py
+                flow/report_regfile.tcl flow/load_corner.tcl flow/libraries.tcl scripts/regfile_report.py
 	@mkdir -p $(REGFILE_DIR)
 	rm -f $(REGFILE_DIR)/regfile_slow.txt $(REGFILE_DIR)/regfile_fast.txt $(REGFILE_DIR)/regfile_slack.rst
 	$(call regfile_corner,slow,$(regfile_slow_wires))

@@ -1,33 +1,7 @@
 # Worst setup and hold slack through the register file ports, one corner per run
 
-set_thread_count $::env(THREADS)
-
-source flow/libraries.tcl
-
-read_db $::env(INPUT_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# parasitics and clocks
-# Behind a built tree the constraints measure the port budgets from the registers'
-# mean clock arrival while they are read, so extracted parasitics come first.
-set parasitics $::env(PARASITICS)
-if {$parasitics ne "placement"} {
-    read_spef $parasitics
-}
-if {$::env(CLOCK_TREE_BUILT)} {
-    set ::clock_tree_built 1
-    set clocks propagated
-} else {
-    set clocks ideal
-}
-read_sdc $::env(SDC_FILE)
-if {$::env(CLOCK_TREE_BUILT)} {
-    set_propagated_clock [all_clocks]
-}
-if {$parasitics eq "placement"} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    estimate_parasitics -placement
-}
+source flow/load_corner.tcl
+set clocks [expr {$::env(CLOCK_TREE_BUILT) ? "propagated" : "ideal"}]
 
 # report header
 set report $::env(REPORTS)/regfile_$corner.txt

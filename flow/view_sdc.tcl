@@ -1,23 +1,5 @@
 # Functional constraints as they apply to the final layout
 
-set_thread_count $::env(THREADS)
-source flow/libraries.tcl
-read_db $::env(INPUT_DB)
+source flow/load_corner.tcl
 
-# Wires come first, as the constraints pick their reference registers from the clock arrivals.
-if {$::env(PARASITICS) eq "placement"} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    estimate_parasitics -placement
-} else {
-    read_spef $::env(PARASITICS)
-}
-
-if {$::env(CLOCK_TREE_BUILT)} {
-    set ::clock_tree_built 1
-}
-read_sdc $::env(CONSTRAINTS)
-if {$::env(CLOCK_TREE_BUILT)} {
-    set_propagated_clock [all_clocks]
-}
 write_sdc $::env(SDC_OUT)

@@ -61,7 +61,7 @@ $(VIEWS)/$(TOP)_model.sdc: constraints/func.sdc scripts/sdc_without_driving_cell
 	@mkdir -p $(@D)
 	python3 scripts/sdc_without_driving_cell.py $< --out $@
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_liberty.tcl $(VIEWS)/$(TOP)_model.sdc $(views_model_wires)
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_liberty.tcl flow/load_corner.tcl $(VIEWS)/$(TOP)_model.sdc $(views_model_wires)
 	$(call view_step,liberty,CORNER=$* PARASITICS=$(call views_wires,$*) CLOCK_TREE_BUILT=$(VIEWS_CLOCK_TREE) \
 	    CONSTRAINTS=$(VIEWS)/$(TOP)_model.sdc LIBERTY_OUT=$@,liberty_$*,$@)
 	grep -q '^ *cell *( *"\?$(TOP)"\? *)' $@
@@ -77,7 +77,7 @@ $(VIEWS)/$(TOP)_%.spef: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_spef.tcl
 	grep -q '^\*D_NET' $@
 
 # constraints, with the wires of the slow corner
-$(VIEWS_SDC): $(VIEWS_DB) $(VIEWS)/views.sum flow/view_sdc.tcl constraints/func.sdc \
+$(VIEWS_SDC): $(VIEWS_DB) $(VIEWS)/views.sum flow/view_sdc.tcl flow/load_corner.tcl constraints/func.sdc \
               $(filter-out placement,$(call views_wires,slow))
 	$(call view_step,sdc,CORNER=slow PARASITICS=$(call views_wires,slow) CLOCK_TREE_BUILT=$(VIEWS_CLOCK_TREE) \
 	    CONSTRAINTS=constraints/func.sdc SDC_OUT=$@,sdc,$@)
