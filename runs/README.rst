@@ -46,3 +46,6 @@ cells). The records are:
 
 The layout picture ``doc/dml_doa.png`` is that of run 14. ``signoff.csv`` holds
 the figures of the sign-off run on run 14, written by ``signoff run --record``.
+``12_signoff.json`` and ``14_signoff.json`` are short excerpts of the two whole
+sign-off runs' report.json (verdict, figures, each check's status and its
+failing items), written by ``scripts/signoff_excerpt.py``.
