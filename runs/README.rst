@@ -27,6 +27,7 @@ run commit or state                         stage reached WNS   TNS hold overflo
 12  working tree before 2c8e892             GDS, sign-off +15.7 0   +4.8 0        0         63,867
 13  4ddb4d0                                 GDS           +11.7 0   +5.6 0        0         63,867
 14  e26891e, outline frozen                 GDS, sign-off +12.9 0   +5.0 0        0         63,867
+15  3933df0, clean checkout, make signoff   GDS, sign-off +12.9 0   +5.0 0        0         63,867
 === ======================================= ============= ===== === ==== ======== ========= ======
 
 Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
@@ -43,6 +44,7 @@ cells). The records are:
 - ``11_clean_checkout.rst``
 - ``12_first_full_pass.rst`` (the first routed layout and whole sign-off run)
 - ``14_frozen_outline.rst`` (runs 13 and 14)
+- ``15_make_signoff.rst``
 
 The layout picture ``doc/dml_doa.png`` is that of run 14. ``signoff.csv`` holds
 the figures of the sign-off run on run 14, written by ``signoff run --record``.
