@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 85,000 cells
+# Planned size for the size check, set at twice the estimate of about 85,000 cells,
+# because synthesis settings alone move the count by half
 cells = 170000
 
 [limits]
@@ -91,3 +92,8 @@ max = 18000
 [[goal]]
 figure = "bench_candidate_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: S = 252.72 um from the frozen netlist's placed area at 62% of the L
+[[goal]]
+figure = "die_area_um2"
+max = 63867.4
