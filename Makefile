@@ -95,7 +95,7 @@ $(STAMPS)/global_place.sum: $(STAMPS)/pdn.sum $(RESULTS)/4_pdn.odb flow/global_p
 $(RESULTS)/5_global.odb: $(STAMPS)/global_place.sum
 	$(call layout_stage,global_place,$(RESULTS)/4_pdn.odb)
 
-$(STAMPS)/scan_stitch.sum: $(STAMPS)/global_place.sum $(RESULTS)/5_global.odb flow/scan_stitch.tcl FORCE
+$(STAMPS)/scan_stitch.sum: $(STAMPS)/global_place.sum $(RESULTS)/5_global.odb flow/scan_stitch.tcl flow/scan_chains.tcl FORCE
 	$(call content_sum,$(SCAN_VARS))
 
 $(RESULTS)/6_stitch.odb: $(STAMPS)/scan_stitch.sum
@@ -125,7 +125,7 @@ POST_CTS = LOAD_CORNERS=1 CLOCK_TREE_BUILT=1
 # clock tree
 cts: $(RESULTS)/11_repair_clock.odb
 
-$(STAMPS)/clock_tree.sum: $(STAMPS)/repair_timing.sum $(RESULTS)/9_repair_timing.odb flow/clock_tree.tcl flow/port_registers.tcl flow/corners.tcl $(LAYOUT_HOOKS) FORCE
+$(STAMPS)/clock_tree.sum: $(STAMPS)/repair_timing.sum $(RESULTS)/9_repair_timing.odb flow/clock_tree.tcl flow/scan_chains.tcl flow/port_registers.tcl flow/corners.tcl $(LAYOUT_HOOKS) FORCE
 	$(call content_sum,$(CLOCK_VARS))
 
 $(RESULTS)/10_clock_tree.odb: $(STAMPS)/clock_tree.sum
@@ -241,7 +241,7 @@ ci:
 
 # Sign-off: every stage to GDS and the views, the whole sign-off run, then the project's own
 # checks. Each step runs even when one before it failed, and the target fails at the end.
-SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check regfile-report
+SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check regfile-report hold-report route-usage
 signoff:
 	$(MAKE) gds views
 	failed=""; \
@@ -252,3 +252,25 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	grep -q 'SIGNOFF PASS' $(BUILD)/signoff_run.log || { echo "make signoff: the sign-off run did not pass"; exit 1; }
+
+# Hold buffers of the routed layout by the path that each repairs, and where they were added
+HOLD_DIR ?= $(REPORTS)/hold
+HOLD_PREFIX ?= hold
+.PHONY: hold-report
+hold-report: $(RESULTS)/final.odb $(RESULTS)/11_repair_clock.odb flow/report_hold.tcl flow/load_corner.tcl \
+             scripts/hold_classes.py $(VIEWS_SPEF)
+	@mkdir -p $(HOLD_DIR)
+	HOLD_DIR=$(HOLD_DIR) HOLD_PREFIX=$(HOLD_PREFIX) HOLD_NAMES=$(HOLD_DIR)/after_tree.txt \
+	    INPUT_DB=$(RESULTS)/11_repair_clock.odb $(LAYOUT) flow/report_hold.tcl > $(HOLD_DIR)/names.log 2>&1 \
+	    || { tail -20 $(HOLD_DIR)/names.log; exit 1; }
+	HOLD_DIR=$(HOLD_DIR) HOLD_PREFIX=$(HOLD_PREFIX) INPUT_DB=$(RESULTS)/final.odb CORNER=fast \
+	    PARASITICS=$(VIEWS)/$(TOP)_fast.spef CLOCK_TREE_BUILT=1 CONSTRAINTS=constraints/flow.sdc \
+	    $(LAYOUT) flow/report_hold.tcl > $(HOLD_DIR)/report_hold.log 2>&1 \
+	    || { tail -20 $(HOLD_DIR)/report_hold.log; exit 1; }
+	python3 scripts/hold_classes.py --dir $(HOLD_DIR) --out $(HOLD_DIR)/hold_classes.rst
+
+# Global-route usage of each pair tile, layer by layer
+.PHONY: route-usage
+route-usage: $(RESULTS)/final.def $(RESULTS)/12_global_route.odb scripts/route_usage.py scripts/check_floorplan.py
+	python3 scripts/route_usage.py --def $(RESULTS)/final.def --segments $(RESULTS)/12_global_route.segments \
+	    --adjust $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) --out $(REPORTS)/route_usage.rst

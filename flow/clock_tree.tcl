@@ -165,6 +165,11 @@ foreach iterm $macro_pins {
     puts "Clock tree: [$macro getName]/clk buffered from [$net getName]"
 }
 
+# The chains were stitched by place, so neighbours in a chain often hang on different
+# leaves and their skew costs hold buffers. They are stitched again leaf by leaf.
+source flow/scan_chains.tcl
+restitch_by_tree $block
+
 detailed_placement
 check_placement
 report_clock_latency -digits 1

@@ -47,9 +47,13 @@ export PLACE_DENSITY = 0.52
 export PLACE_SEED = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+# Hold repair aims above the 8 ps hold uncertainty by what the parasitics still move:
+# at the tree the global route repairs again, and after the global route 3 ps covers
+# the measured 1.5 ps from global-route estimates to extraction and 0.6 ps to sign-off.
+export HOLD_SLACK_MARGIN = 2
+export ROUTE_HOLD_SLACK_MARGIN = 3
 PLACE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
-REPAIR_VARS = TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+REPAIR_VARS = TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_HOLD_SLACK_MARGIN
 
 # clock tree
 export MIN_CLOCK_LAYER = M4

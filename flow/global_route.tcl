@@ -15,7 +15,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement
 global_connect
@@ -35,3 +35,4 @@ report_design_area
 
 write_db $::env(RESULTS)/12_global_route.odb
 write_guides $::env(RESULTS)/12_global_route.guide
+write_global_route_segments $::env(RESULTS)/12_global_route.segments
