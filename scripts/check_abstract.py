@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the LEF abstract of dml_doa to its pins, supplies and the obstructed notch."""
+"""Holds the LEF abstract of dml_doa to its pins, supplies, the obstructed L and the open notch."""
 import argparse
 import sys
 
@@ -23,7 +23,7 @@ def read_abstract(path):
                 size = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"use": None, "shapes": 0}
+                pins[pin] = {"use": None, "shapes": 0, "rects": []}
             elif words[0] == "USE" and pin:
                 pins[pin]["use"] = words[1]
             elif words[0] == "OBS":
@@ -37,6 +37,7 @@ def read_abstract(path):
                     obstructions.setdefault(layer, []).append(rect)
                 elif pin:
                     pins[pin]["shapes"] += 1
+                    pins[pin]["rects"].append(rect)
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
@@ -69,7 +70,7 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("--macro", default="dml_doa")
     parser.add_argument("--supplies", nargs="*", default=["VDD:POWER", "VSS:GROUND"])
-    parser.add_argument("--layers", nargs="+", required=True, help="routing layers that must cover the notch")
+    parser.add_argument("--layers", nargs="+", required=True, help="routing layers that must cover the L")
     args = parser.parse_args()
 
     try:
@@ -91,16 +92,26 @@ def main():
         if name not in pins or pins[name]["use"] != use:
             faults.append(f"no {use} pin {name}")
 
-    # The floorplan keeps the north-east quarter free, and the top must not route across it.
+    # The block fills the L, and the notch belongs to the neighbour in it.
     side = round(size[0] * 1000)
-    notch = (side // 2, side // 2, side, side)
+    half = side // 2
+    notch = (half, half, side, side)
     for layer in args.layers:
-        open_area, hole = uncovered(obstructions.get(layer, []), notch)
-        if open_area:
-            faults.append(f"{layer}: {open_area / 1e6:.3f} um2 of the notch left open, e.g. at ({hole[0]:.3f}, {hole[1]:.3f})")
+        for arm in ((0, 0, side, half), (0, half, half, side)):
+            open_area, hole = uncovered(obstructions.get(layer, []), arm)
+            if open_area:
+                faults.append(f"{layer}: {open_area / 1e6:.3f} um2 of the L left open, e.g. at ({hole[0]:.3f}, {hole[1]:.3f})")
+    for layer, rects in obstructions.items():
+        open_area, _ = uncovered(rects, notch)
+        if open_area < (side - half) ** 2:
+            faults.append(f"{layer}: {((side - half) ** 2 - open_area) / 1e6:.3f} um2 of the notch obstructed")
+    for name, pin in pins.items():
+        for rect in pin["rects"]:
+            if rect[2] > half and rect[3] > half:
+                faults.append(f"pin {name} has a shape in the notch")
 
     print(f"{args.lef}: {len(signal_pins)} signal pins, supplies {' '.join(args.supplies)}, "
-          f"obstructions on {len(obstructions)} layers, notch from ({notch[0] / 1000:.3f}, {notch[1] / 1000:.3f})")
+          f"obstructions on {len(obstructions)} layers, notch open from ({notch[0] / 1000:.3f}, {notch[1] / 1000:.3f})")
     for fault in faults:
         print(f"check_abstract: {fault}", file=sys.stderr)
     sys.exit(1 if faults else 0)
