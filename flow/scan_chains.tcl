@@ -80,14 +80,21 @@ proc stitch_chains {block domain clock count ordered first_port} {
             set source [[$inst findITerm QN] getNet]
         }
 
-        # last QN to scan_out through a buffer of its own, in place of the tie-off
+        # Last QN to scan_out through a buffer of its own, in place of the tie-off or of
+        # the old chain's end. Repair may since have driven the port by other buffers and
+        # given the old scan-out buffer functional loads, so only a buffer that drives the
+        # port itself is reused.
         set output [[$block findBTerm scan_out\[$port\]] getNet]
         set buffer [$block findInst scan_out_buffer_$port]
-        if {$buffer eq "NULL"} {
+        if {$buffer eq "NULL" || [[$buffer findITerm Y] getNet] ne $output} {
             foreach iterm [$output getITerms] {
                 if {[$iterm isOutputSignal]} { $iterm disconnect }
             }
-            set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$port]
+            set name scan_out_buffer_$port
+            for {set copy 1} {[$block findInst $name] ne "NULL"} {incr copy} {
+                set name scan_out_buffer_${port}_$copy
+            }
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
             [$buffer findITerm Y] connect $output
         }
         [$buffer findITerm A] disconnect
@@ -189,6 +196,6 @@ proc restitch_by_tree {block} {
         incr port $count
     }
     set removed 0
-    while {[set step [remove_unloaded $block {BUF}]]} { incr removed $step }
-    puts "Stitch: chains in the order of the clock tree, $removed unloaded buffers removed"
+    while {[set step [remove_unloaded $block {BUF INV}]]} { incr removed $step }
+    puts "Stitch: chains in the order of the clock tree, $removed unloaded buffers and inverters removed"
 }
