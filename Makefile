@@ -241,7 +241,7 @@ ci:
 
 # Sign-off: every stage to GDS and the views, the whole sign-off run, then the project's own
 # checks. Each step runs even when one before it failed, and the target fails at the end.
-SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check regfile-report hold-report route-usage
+SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report route-usage
 signoff:
 	$(MAKE) gds views
 	failed=""; \

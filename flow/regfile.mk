@@ -1,14 +1,14 @@
 # Register-file slack at the slow and fast corners
 
-REGFILE_DIR ?= build/regfile
-REGFILE_DB ?= build/pnr/final.odb
+REGFILE_DIR ?= $(VIEWS)/regfile
+REGFILE_DB ?= $(VIEWS_DB)
 REGFILE_THREADS ?= 4
 
 # A database without a tree or routing takes REGFILE_CLOCK_TREE=0 and REGFILE_PARASITICS=placement.
 REGFILE_CLOCK_TREE ?= 1
 REGFILE_PARASITICS ?= spef
-REGFILE_SPEF_SLOW ?= build/views/dml_doa_slow.spef
-REGFILE_SPEF_FAST ?= build/views/dml_doa_fast.spef
+REGFILE_SPEF_SLOW ?= $(VIEWS)/$(TOP)_slow.spef
+REGFILE_SPEF_FAST ?= $(VIEWS)/$(TOP)_fast.spef
 
 ifeq ($(REGFILE_PARASITICS),spef)
 regfile_slow_wires := $(REGFILE_SPEF_SLOW)

@@ -1,4 +1,4 @@
-# Functional constraints as they apply to the final layout
+# Constraints of one mode as they apply to the final layout
 
 source flow/load_corner.tcl
 

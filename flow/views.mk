@@ -28,22 +28,27 @@ VIEWS_LEF := $(VIEWS)/$(TOP).lef
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 VIEWS_NETLIST := $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
-VIEWS_SDC := $(VIEWS)/$(TOP).sdc
+VIEWS_MODES := func shift
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEWS_CHECK := $(VIEWS)/liberty_check.rst
 
-.PHONY: views lef liberty netlist spef sdc
+.PHONY: views lef liberty netlist spef sdc liberty-check
 
-views: $(RESULTS)/final.gds lef liberty netlist spef sdc
+# The register-file report (flow/regfile.mk) is handed over with the views.
+views: $(RESULTS)/final.gds lef liberty netlist spef sdc liberty-check regfile-report
 lef: $(VIEWS_LEF)
 liberty: $(VIEWS_LIBERTY)
 netlist: $(VIEWS_NETLIST)
 spef: $(VIEWS_SPEF)
 sdc: $(VIEWS_SDC)
+liberty-check: $(VIEWS_CHECK)
 
 # A step fails on the tool's exit status, and again on any output that is missing or empty.
+# The script is flow/view_NAME.tcl unless a fifth argument names another.
 define view_step
 	@mkdir -p $(VIEWS)/logs
 	@rm -f $(4)
-	INPUT_DB=$(VIEWS_DB) THREADS=$(VIEWS_THREADS) $(2) $(LAYOUT) flow/view_$(1).tcl > $(VIEWS)/logs/$(3).log 2>&1 \
+	INPUT_DB=$(VIEWS_DB) THREADS=$(VIEWS_THREADS) $(2) $(LAYOUT) $(or $(5),flow/view_$(1).tcl) > $(VIEWS)/logs/$(3).log 2>&1 \
 	    || { tail -20 $(VIEWS)/logs/$(3).log; exit 1; }
 	@for output in $(4); do test -s $$output || { echo "$$output is missing or empty"; exit 1; }; done
 endef
@@ -76,10 +81,30 @@ $(VIEWS)/$(TOP)_%.spef: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_spef.tcl
 	$(call view_step,spef,CORNER=$* EXTRACTION_MODEL=$(VIEWS_EXTRACTION_MODEL_$*) SPEF_OUT=$@,spef_$*,$@)
 	grep -q '^\*D_NET' $@
 
-# constraints, with the wires of the slow corner
-$(VIEWS_SDC): $(VIEWS_DB) $(VIEWS)/views.sum flow/view_sdc.tcl flow/load_corner.tcl constraints/func.sdc \
+# constraints of each mode, with the wires of the slow corner, and the clocks that each must define
+VIEWS_CLOCKS_func := clk/694 reg_clk/10000
+VIEWS_CLOCKS_shift := clk/10000 reg_clk/10000
+
+$(VIEWS_SDC): $(VIEWS)/$(TOP)_%.sdc: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_sdc.tcl flow/load_corner.tcl constraints/%.sdc \
               $(filter-out placement,$(call views_wires,slow))
 	$(call view_step,sdc,CORNER=slow PARASITICS=$(call views_wires,slow) CLOCK_TREE_BUILT=$(VIEWS_CLOCK_TREE) \
-	    CONSTRAINTS=constraints/func.sdc SDC_OUT=$@,sdc,$@)
-	grep -q 'create_clock.*-name clk ' $@
-	grep -q 'create_clock.*-name reg_clk ' $@
+	    CONSTRAINTS=constraints/$*.sdc SDC_OUT=$@,sdc_$*,$@)
+	for clock in $(VIEWS_CLOCKS_$*); do \
+	    grep -q "^create_clock -name $${clock%/*} -period $${clock#*/}\(\.0*\)\? " $@ \
+	        || { echo "$@: no clock $${clock%/*} of period $${clock#*/}"; exit 1; }; \
+	done
+
+# timing models against flat timing at a few ports of each interface, inputs and outputs
+VIEWS_CHECK_PORTS := det_tdata[0] det_tvalid det_tready steer_tdata[5] steer_tvalid steer_tready \
+                     res_tready res_tdata[3] res_tvalid reg_req reg_addr[2] reg_ack reg_rdata[0]
+
+$(VIEWS)/liberty_check_%.txt: $(VIEWS_DB) $(VIEWS)/views.sum flow/report_ports.tcl flow/load_corner.tcl \
+                              $(VIEWS)/$(TOP)_model.sdc $(views_model_wires)
+	$(call view_step,ports,CORNER=$* PARASITICS=$(call views_wires,$*) CLOCK_TREE_BUILT=$(VIEWS_CLOCK_TREE) \
+	    CONSTRAINTS=$(VIEWS)/$(TOP)_model.sdc CHECK_PORTS='$(VIEWS_CHECK_PORTS)' PORTS_OUT=$@,liberty_check_$*,$@,flow/report_ports.tcl)
+
+$(VIEWS_CHECK): $(VIEWS_LIBERTY) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/liberty_check_$(corner).txt) \
+                scripts/compare_liberty.py
+	python3 scripts/compare_liberty.py --cell $(TOP) --ports $(foreach port,$(VIEWS_CHECK_PORTS),'$(port)') \
+	    $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/liberty_check_$(corner).txt) \
+	    --out $@
