@@ -32,10 +32,10 @@ VIEWS_MODES := func shift
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 VIEWS_CHECK := $(VIEWS)/liberty_check.rst
 
-.PHONY: views lef liberty netlist spef sdc liberty-check
+.PHONY: views lef liberty netlist spef sdc liberty-check interface-slack
 
 # The register-file report (flow/regfile.mk) is handed over with the views.
-views: $(RESULTS)/final.gds lef liberty netlist spef sdc liberty-check regfile-report
+views: $(RESULTS)/final.gds lef liberty netlist spef sdc liberty-check interface-slack regfile-report
 lef: $(VIEWS_LEF)
 liberty: $(VIEWS_LIBERTY)
 netlist: $(VIEWS_NETLIST)
@@ -107,4 +107,18 @@ $(VIEWS_CHECK): $(VIEWS_LIBERTY) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/libe
                 scripts/compare_liberty.py
 	python3 scripts/compare_liberty.py --cell $(TOP) --ports $(foreach port,$(VIEWS_CHECK_PORTS),'$(port)') \
 	    $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/liberty_check_$(corner).txt) \
+	    --out $@
+
+# worst slack at each interface, setup at SS and hold at FF, in both modes
+VIEWS_INTERFACES := $(VIEWS)/interface_slack.rst
+interface-slack: $(VIEWS_INTERFACES)
+
+$(VIEWS)/interfaces_%.txt: $(VIEWS_DB) $(VIEWS)/views.sum flow/report_interfaces.tcl flow/load_corner.tcl constraints/func.sdc \
+                           constraints/shift.sdc $(filter-out placement,$(foreach corner,$(VIEWS_CORNERS),$(call views_wires,$(corner))))
+	$(call view_step,interfaces,CORNER=$(lastword $(subst _, ,$*)) PARASITICS=$(call views_wires,$(lastword $(subst _, ,$*))) \
+	    CLOCK_TREE_BUILT=$(VIEWS_CLOCK_TREE) CONSTRAINTS=constraints/$(firstword $(subst _, ,$*)).sdc INTERFACES_OUT=$@,interfaces_$*,$@,flow/report_interfaces.tcl)
+
+$(VIEWS_INTERFACES): $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/interfaces_$(mode)_$(corner).txt)) \
+                     scripts/interface_slack.py scripts/regfile_report.py
+	python3 scripts/interface_slack.py $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),--report $(mode) $(corner) $(VIEWS)/interfaces_$(mode)_$(corner).txt)) \
 	    --out $@
