@@ -242,10 +242,12 @@ ci:
 # Sign-off: every stage to GDS and the views, the whole sign-off run, then the project's own
 # checks. Each step runs even when one before it failed, and the target fails at the end.
 SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report route-usage
+# SIGNOFF_FLAGS=--record has the run write its figures to runs/signoff.csv after a change that moves them.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) gds views
 	failed=""; \
-	signoff run signoff/dml_doa.toml --out $(BUILD)/signoff/dml_doa > $(BUILD)/signoff_run.log 2>&1 || failed="signoff-run"; \
+	signoff run signoff/dml_doa.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dml_doa > $(BUILD)/signoff_run.log 2>&1 || failed="signoff-run"; \
 	tail -60 $(BUILD)/signoff_run.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \

@@ -1,6 +1,10 @@
 include = "signoff/dml_doa.limits.toml"
 design = "design.json"
 
+# The backpressure test simulates 1 ms, which takes the final netlist about 24 minutes
+# at 0.7 us a second, past the 20-minute time-out of a single test.
+patience = 2
+
 # A copy of a finished layout can be judged while the flow goes on: -D layout=FOLDER
 [vars]
 layout = "build/pnr"
