@@ -36,7 +36,13 @@ edge, the SRAM read path and the single port register at each pin.
      - The floorplan check reports density per tile on the placed design.
        Run 14 gives 46.5 to 47.5%, because the lanes synthesize to about
        2,550 um^2 a tile, and the item is open. The routed layout has no
-       overflow against the tracks and no router violation.
+       overflow against the tracks and no router violation. In run 17
+       (make route-usage) the global route fills at most 78, 88, 75 and 83%
+       of a layer's tracks at any gcell edge of tiles 0 to 3 on M2 to M7,
+       and the 90th percentile of each layer stays at or below 44, 58, 44
+       and 46%. The register-file ports keep at least 50.5 ps of setup slack
+       at SS (R2) and 17.1 ps of hold slack at FF (R0) in the same run
+       (make regfile-report).
    * - DR-2
      - A pointer behind a clock gate enabled only by its commit strobe keeps
        its power-up value through rst_n, because a synchronous reset never

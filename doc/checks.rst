@@ -1,0 +1,168 @@
+Verification and checks
+=======================
+
+dml_doa is verified against a Python reference model of its arithmetic and
+schedule, by a self-checking testbench on the RTL, and on the built layout by
+the ``signoff`` command. Beside these, the project runs checks of its own on
+the model, the netlists and the layout, which hold the design to the
+specification's targets and to what the flow must produce. Two make targets
+run them: ``make ci`` for every change, and ``make signoff`` for a whole run
+to the hand-off views.
+
+Running
+-------
+
+CI runs ``make ci`` through ``.ci/run``. It stops at the first failure and
+runs these steps in order.
+
+1. The model's self-checks and the slot check.
+2. The case generator, whose output must equal tests/cases byte for byte.
+3. ``signoff run signoff/dml_doa.toml --only lock,design,bench,mutants,coverage``.
+4. Synthesis of the design at full size, placement, the clock tree, global
+   and detailed routing, fillers and the GDS.
+5. The floorplan and scan check on the placed design, and
+   ``signoff run --early`` on its DEF.
+6. The placed slack, then the route check, which times the routed layout at
+   SS and FF on extracted parasitics and fails on overflow, a router
+   violation or negative slack that signoff/pending does not list.
+7. The Vt mix of the final netlist.
+8. The equivalence check of the final netlist against the RTL.
+9. The four-state reset check on the RTL and the synthesized netlist, and
+   the LANES elaboration check.
+10. The scan shift simulation on the final netlist.
+
+``make signoff`` runs outside CI. It builds every stage to the GDS and the
+hand-off views, runs the whole sign-off command, and then the project's own
+checks on the result: the scan shift simulation, the four-state reset check,
+the floorplan check (utilization over the L and density per tile), the Vt
+mix, clock insertion delay and skew, the routed timing, the hold buffers by
+class (``make hold-report``) and the global-route usage of each pair tile
+(``make route-usage``). Every step runs even when one before it failed, and the target fails
+at the end if any of them failed or the sign-off run did not pass.
+
+``make views`` writes the hand-off views: the GDS (in build/pnr/), and in
+build/views/ the LEF abstract, the Liberty models at SS and at FF, each
+written with that corner alone and compared with flat timing at ports of
+each interface, the final netlist, the SPEF of each corner, the SDC of each
+mode, the worst slack at each interface and the register-file report. ``make picture`` draws the layout. The tools behind each step
+are listed in the tools document (Tools, section Versions and steps).
+
+The project's own checks
+------------------------
+
+Each check below was seen to fail on the bad input given, so that a pass
+means something. The last column says what runs it, where "both" stands for
+``make ci`` and ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - check
+     - seen failing on
+     - run by
+   * - model self-checks
+     - The model without the bound d >= 256, with ties going to the higher
+       index, with truncation in place of rounding, and with the wrong
+       likelihood shift.
+     - model/test_model.py, in make ci
+   * - slot check
+     - The V2 load moved two cycles early, the W1 write moved, and one wire
+       stage added to the loop.
+     - model/slot_check.py, in make ci
+   * - floorplan and scan check
+     - A det\_ pin moved onto an edge of the notch, signoff/pending without
+       the tile-density row, and a pending row under which nothing fails.
+     - scripts/check_floorplan.py (make check), in both
+   * - supply pins after repair
+     - A cell with a supply pin off its net, and the scan-out buffers before
+       their supplies were connected.
+     - the setup repair stage of the layout flow, in both
+   * - placed slack
+     - A report with negative slack, and one without a slack line.
+     - scripts/placed_slack.py, in make ci
+   * - four-state reset check
+     - det_ingress with its detection count left out of the reset.
+     - make xcheck, in both
+   * - equivalence
+     - A netlist with one buffer swapped for an inverter, and an older
+       netlist against newer RTL.
+     - make equiv, in make ci
+   * - LANES check
+     - Fails by construction unless LANES = 6 is refused with the design's
+       own error.
+     - make lanes-check, in make ci
+   * - scan shift simulation
+     - Chain 3 cut at its middle flop and fed from the net in front of
+       chain 4's middle flop (make scan-sim-broken), and the netlist of
+       the first restitch of run 16, whose chain 6 left 461 flops off
+       every chain.
+     - make scan-sim, in both
+   * - route check
+     - A hold report at -3.2 ps, and a missing router log.
+     - make route-check, in both
+   * - clock summary
+     - Arrivals without the fast corner, and arrivals without port
+       registers.
+     - make clock-report, in make signoff
+   * - Vt mix of the final netlist
+     - A limit of 5% against the netlist's 11.4% SLVT.
+     - make vt-check, in both
+   * - GDS merge
+     - The memories taken as cells that need a layout.
+     - scripts/merge_gds.py (make gds), in both
+   * - LEF abstract check
+     - An abstract that obstructs the notch (the one written before the
+       notch was opened), and one with part of the north-west arm left
+       open.
+     - scripts/check_abstract.py (make views), in make signoff
+   * - register-file report
+     - A missing port, and a line that it could not parse.
+     - make regfile-report (make views), in make signoff
+   * - Liberty against flat timing
+     - A missing file, a renamed pin, a missing setup group, a truncated
+       Liberty, a port missing from or added to the flat report, an
+       unreadable line, a report without paths, the fast report given as
+       the slow one, and a Liberty value moved by 3.2 ps.
+     - scripts/compare_liberty.py (make views), in make signoff
+   * - SDC views
+     - The shift SDC checked against the func mode's clock period.
+     - make views, in make signoff
+   * - port slack by interface
+     - A report with a line that it could not parse, and the fast corner's
+       report given as the slow one.
+     - scripts/interface_slack.py (make views), in make signoff
+   * - hold buffers by class
+     - A clock-place line that it could not parse, and an empty hold path
+       report.
+     - scripts/hold_classes.py (make hold-report), in make signoff
+   * - global-route usage
+     - A segment line that it could not parse, and a DEF without its gcell
+       grid.
+     - scripts/route_usage.py (make route-usage), in make signoff
+
+Layout of the repository
+------------------------
+
+=================== ============================================================
+folder              contents
+=================== ============================================================
+doc/                specification (plan.rst), interface (interface.rst), design
+                    review (design_review.rst), integration notes
+                    (integration.rst), verification and checks (checks.rst)
+model/              Python reference model, case generator and slot check
+rtl/                SystemVerilog, one module per file, with ``dml_doa`` as top
+tb/                 self-checking testbench, four-state reset check, scan shift
+                    testbench, and behavioural models of the memory macros
+tests/cases/        generated grids, detections and expected results
+constraints/        SDC of the func and shift modes, and the SDC of the flow
+flow/               layout scripts and settings by stage, the hand-off views and
+                    the register-file report
+scripts/            checks of the floorplan, scan chains, clocks, routing, slack
+                    and Vt mix, and the GDS merge
+signoff/            sign-off configuration, locked limits and open items
+runs/               table and records of the layout runs
+tools/              commands and versions of the synthesis, layout, simulation
+                    and equivalence tools (tools/README.rst)
+build/              every generated file, not committed
+=================== ============================================================

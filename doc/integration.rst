@@ -1,0 +1,461 @@
+Integration of dml_doa
+======================
+
+dml_doa estimates the directions of arrival of two targets for every radar
+detection. Detections come from the CFAR stage as 16-beat AXI4-Stream packets,
+each is swept against a 256-point steering grid held in the block, and one
+two-beat result leaves for each detection, in arrival order. It is a flat
+ASAP7 hard macro with 14 SRAM macros and about 91,000 placed cells, clocked
+at 1.44 GHz on clk, with a 100 MHz register port on reg_clk that is
+asynchronous to it. The radar processor carries four copies, and each copy is
+integrated as described here.
+
+The figures below are those of run 17, ``make signoff`` on a clean checkout
+of the release commit (tag v1.0), whose layout is that of run 16 (runs/README.rst).
+Timing through the memories rests on typical-only views and is an estimate.
+
+Outline
+-------
+
+The die is a square of side S with its north-east quarter cut out, which
+leaves an L of three quarters of the square. The range-Doppler FFT block's
+SRAM stack sits in that notch, so the block has no pins, rows, cells, routing
+or power grid there. The floorplan puts a placement blockage and a routing
+obstruction on every routing layer over the notch, and the floorplan check
+fails on any row, cell, wire, grid shape or pin in it or on its edges.
+
+=============================== =====================================================
+item                            value
+=============================== =====================================================
+side S                          252.72 um
+die                             (0, 0) to (252.72, 252.72) um, 63,867 um^2
+core                            (1.08, 1.08) to (251.64, 251.64) um
+notch (north-east quarter)      (126.36, 126.36) to (252.72, 252.72) um
+rows                            kept 0.54 um clear of the notch (up to 125.82 um)
+core area of the L              47,085 um^2
+utilization over the L          61.9% at placement
+=============================== =====================================================
+
+S was derived from the frozen RTL's placed area at 62% of the L, and it is
+fixed with the RTL (dml_doa: deterministic maximum-likelihood
+direction-of-arrival estimator, section Floorplan).
+
+The LEF abstract closes every layer from M1 to M9 over the L, so that the top
+neither routes across the block nor couples to it with wires that the block's
+timing views do not hold, and it leaves the notch open on every layer for the
+SRAM stack and its wiring. The kit's technology LEF has no overlap layer, so
+the abstract's size is the whole square, and the top's placer must be allowed
+to put the SRAM stack inside the block's bounding box.
+
+Pins
+----
+
+Pins follow the data flow. The detection input faces the CFAR stage on the
+west edge of the north-west arm, and every other pin leaves on the south
+edge. No pin lies on either edge of the notch.
+
+=============================== ===== ====== ===== ===================== ===================
+pins                            count edge   layer span (um)             faces
+=============================== ===== ====== ===== ===================== ===================
+det\_ (detections, clk)         83    west   M4    y 126.44 to 164.08    CFAR stage
+steer\_ (steering load, clk)    132   south  M5    x 113.77 to 200.94    DMA
+res\_ (results, clk)            67    south  M5    x 84.68 to 97.84      network interface
+reg\_ in use (reg_clk)          57    south  M5    x 195.95 to 213.42    register host
+reg_addr[1:0], reg_wdata[31:8]  26    south  M5    x 0.78 to 1.36,       not read inside
+                                                   x 247.21 to 251.15
+clk                             1     south  M5    x 105.23
+reg_clk                         1     south  M5    x 202.19
+rst_n                           1     south  M5    x 194.89
+reg_rst_n                       1     south  M5    x 194.80
+scan_en                         1     south  M5    x 92.46
+scan_out[7:0]                   8     south  M5    x 92.65 to 93.80
+scan_in[7:0]                    8     south  M5    x 251.24 to 251.92
+=============================== ===== ====== ===== ===================== ===================
+
+The block has 386 signal pins. Each is a 0.084 x 0.024 um shape on M4 at the
+west edge, or 0.024 x 0.084 um on M5 at the south edge, and neighbouring pins
+are at least 0.096 um apart. The clk pin sits at about 0.42 S, below the L's
+centroid, and the clock tree's root buffer stands right above it. The
+register port's unread inputs (byte address bits 1:0 and write data bits
+31:8) were placed at both ends of the south edge and are not connected
+inside.
+
+Power
+-----
+
+VDD and VSS are each one pin made of the block's M8 and M9 straps, and the
+top's grid connects to those straps. Every strap is 1.6 um wide at a pitch of
+21.6 um, and each VDD strap lies 3.2 um east or north of its VSS strap.
+
+====== =========== ============================= ==========================================
+layer  direction   centres (um), k = 0 to 11     extent
+====== =========== ============================= ==========================================
+M9     north-south VSS x = 3.08 + 21.6k,         k = 0 to 5 run the full height, and
+                   VDD x = 6.28 + 21.6k          k = 6 to 11 stop at y 125.36
+M8     east-west   VSS y = 3.08 + 21.6k,         k = 0 to 5 run the full width, and
+                   VDD y = 6.28 + 21.6k          k = 6 to 11 stop at x 125.36
+====== =========== ============================= ==========================================
+
+Below the pins, M7 straps under the M9 straps join the M6 straps to M8, and
+M5 and M6 straps at a pitch of 5.4 um feed the M1 and M2 follow-pin rails.
+Each memory has M5 straps of its own across its M4 supply pins.
+
+The sign-off run analysed the static drop at the power of the functional
+workload, 165.1 mW at the typical corner, of which 101 mW is in the memories.
+The configuration names no supply sources, so each rail was fed over its
+block pins on their highest layer, that is with every M9 strap held at the
+supply.
+
+====== ================ ======= ======================================
+rail   drop             limit   worst at
+====== ================ ======= ======================================
+VDD    2.09% (14.7 mV)  3%      u_result_queue.bank[0].u_sram.u_macro
+VSS    1.82% (12.7 mV)  3%      u_result_queue.bank[0].u_sram.u_macro
+====== ================ ======= ======================================
+
+The 3% per rail (21 mV of the 0.7 V supply) is the block's own share, from
+its M9 straps to its cells. It assumes that the top holds every M9 strap at
+the supply, and the drop in the top's grid up to those straps comes on top of
+it. The memories' powers (4 mW per 256x128 macro, 2.5 mW per 256x64 and
+1.5 mW per 128x64) are estimates.
+
+Clocks
+------
+
+clk and reg_clk are asynchronous and must be timed as such at the top. The
+only crossing inside is the register port's four-phase handshake, whose
+request and acknowledge pass through two-flop synchronizers. The block was
+timed with these clock settings.
+
+========= ====================== ================== ================= =================
+clock     period                 setup uncertainty  hold uncertainty  derate
+========= ====================== ================== ================= =================
+clk       0.694 ns in func,      20 ps              8 ps              5% on cells and
+          10 ns in shift                                              wires, 10% on
+                                                                      memories
+reg_clk   10 ns in both modes    300 ps             8 ps              as for clk
+========= ====================== ================== ================= =================
+
+The top should balance its clock tree against the insertion delays below, in
+ps. The sign-off run gives the mean arrival at each clock's registers, and
+the clock report (``make clock-report``) the late arrival at every register,
+both on extracted parasitics.
+
+========= ======= ================== =================== =====================
+clock     corner  mean at registers  range over          port registers'
+                  (sign-off run)     registers (clock    mean (clock report)
+                                     report)
+========= ======= ================== =================== =====================
+clk       SS      386.6              390.6 to 429.3      396.1
+clk       FF      238.6              234.1 to 267.2      239.7
+reg_clk   SS      175.2              184.1 to 188.6      all 84 registers
+reg_clk   FF      106.9              111.8 to 115.0      all 84 registers
+========= ======= ================== =================== =====================
+
+The 283 port registers of the det\_, steer\_ and res\_ interfaces have no
+clock gate and hang on two branches of their own, one for each edge,
+balanced against each other. Each lies within 8.3 ps of the port registers'
+mean arrival at SS and within 8.6 ps at FF, against the specification's
+window of 30 ps. The sign-off run found the 297 registers on port paths
+within 17.2 ps of their mean, against its limit of 34.7 ps (5% of the
+period).
+
+Port timing
+-----------
+
+Every input is captured by a register at the pin, and every output is driven
+from one. The exception is res_tready, which enables the result output
+registers directly. Budgets count from the mean clock arrival at the port
+registers, so the top times its side of each path against that same
+reference. The block's timing drove every input from a BUFx2_ASAP7_75t_L and
+loaded every output with 10 fF. The share below is the budget outside the
+block as a fraction of its clock's period.
+
+================================= ========= ========== =========== ====== =========
+ports                             clock     input max  output max  share  min delay
+================================= ========= ========== =========== ====== =========
+det\_                             clk       250 ps     250 ps      36%    0
+steer\_                           clk       380 ps     380 ps      55%    0
+res\_                             clk       330 ps     330 ps      48%    0
+reg\_                             reg_clk   4000 ps    4000 ps     40%    0
+scan_in, scan_out [6:0] in func   clk       278 ps     278 ps      40%    0
+scan_in, scan_out [7] in func     reg_clk   4000 ps    4000 ps     40%    0
+every port in shift               its own   4000 ps    4000 ps     40%    0
+================================= ========= ========== =========== ====== =========
+
+rst_n and reg_rst_n are bounded to 694 ps from the pin, without clock latency,
+and have no hold check, since each is synchronized where it is used.
+
+The sign-off run's worst slack bounds every interface from below. It is
++11.6 ps for setup at SS (a register-file read path inside) and +6.3 ps for
+hold at FF in func, a port path from reg_addr[6] to its port register, and
++433 ps for setup at SS and +6.3 ps for hold at FF in shift. The worst
+output hold is +45.3 ps at FF (res_tlast). ``make views`` times the paths
+from each interface's inputs and to its outputs on the same extracted SPEF
+(build/views/interface_slack.rst), in ps. Its figures are the flow's own
+timing, which read 0.9 ps more hold at reg_addr[6] than the sign-off run.
+
+========== ====== =============== =============== =============== ===============
+interface  ports  func setup, SS  func hold, FF   shift setup, SS shift hold, FF
+========== ====== =============== =============== =============== ===============
+det\_      input  157.90          23.28           5713.90         23.28
+det\_      output 160.66          74.16           5716.66         74.16
+reg\_      input  5560.68         7.22            5560.68         7.22
+reg\_      output 5395.72         52.99           5395.72         52.99
+res\_      input  70.70           22.96           5706.70         22.96
+res\_      output 138.60          23.65           5774.60         23.65
+resets     input  646.06          no path         646.06          no path
+scan\_     input  130.93          14.78           5514.22         14.78
+scan\_     output 110.42          48.75           5506.78         48.75
+steer\_    input  39.05           14.67           5725.05         14.67
+steer\_    output 63.80           62.28           5749.80         62.28
+========== ====== =============== =============== =============== ===============
+
+The block meets hold with a minimum external delay of zero on every input and
+output. The top must therefore keep its own minimum delay into and out of the
+block at or above zero against the port registers' mean arrival, after its
+own skew to that reference. The block leaves no hold margin beyond the
++6.3 ps above, so the top's flat timing should check hold at the fast corner
+across the boundary.
+
+Resets
+------
+
+rst_n resets the clk domain and reg_rst_n the reg_clk domain. Both are
+asynchronous and active low at the pin. Each is synchronized by two flops in
+its own domain and then acts as a synchronous reset, so it takes effect two to
+three cycles of its own clock after the pin changes, and only while that
+clock runs. rst_n is also synchronized into reg_clk, so that the register
+port knows when the clk domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - event
+     - what the block does
+   * - rst_n falls
+     - det_tready, steer_tready and res_tvalid go low. The detection buffer
+       and the result queue are emptied, a detection or load in progress is
+       dropped (the grid points already written stay), a running estimate
+       stops without a result, and the clk-domain registers return to their
+       reset values.
+       Accesses to clk-domain registers are refused at once (writes
+       discarded, reads zero, counted in REFUSED), even with clk stopped.
+   * - rst_n rises
+     - det_tready and steer_tready rise within four clk cycles, and a beat
+       offered in the first cycle that they are high is accepted. res_tvalid
+       stays low until the first detection after the reset finishes.
+       Accesses to clk-domain registers are refused until
+       PORT_STATUS.CLK_RESET clears, two to three reg_clk cycles later, and
+       served after that.
+   * - reg_rst_n falls
+     - The register port and the reg_clk-domain registers (PORT_STATUS,
+       REFUSED) return to their reset values, and reg_ack goes low. The clk
+       domain and its traffic go on undisturbed.
+   * - reg_rst_n rises
+     - A request held through the reset, or raised in the first cycle after
+       it, is served once the port is out of reset.
+
+Beats on the data ports and accesses to reg_clk-domain registers are served
+normally from the first cycle after either reset. The memories keep their
+contents through both resets, the steering grid included, so the grid needs
+loading after power-up and afterwards only when it changes. The host must not
+access clk-domain registers while clk is stopped and rst_n is high, because
+such an access waits for clk. The interface document gives the whole
+behaviour, including an access cut short by a reg_clk reset (Interface of
+dml_doa, sections Resets and Where requests meet).
+
+Scan
+----
+
+Every register is a scan flop, and each chain stays within one clock domain:
+chains 0 to 6 on clk and chain 7 on reg_clk. Chain k runs from scan_in[k] to
+scan_out[k], which is driven by a buffer of its own, and no chain ends on the
+first stage of a synchronizer. The chains are first stitched by place after
+global placement and then restitched after the clock tree, in the order of
+its leaves. The flops of each clock are shared out evenly among its chains,
+so the lengths below stay as they are. Whether a chain inverts from end to
+end depends on the order, so that column is taken from the final netlist of
+run 17 (make scan-sim).
+
+======= ======== ======= ======================
+chain   clock    flops   end to end
+======= ======== ======= ======================
+0 to 5  clk      2,601   inverted
+6       clk      2,598   same
+7       reg_clk  84      same
+======= ======== ======= ======================
+
+In shift mode scan_en is held at 1, both clocks run at 100 MHz, and every
+clock gate is held open through its test enable. scan_en must be 0 in
+functional operation. It is timed only in the layout's own constraints, with
+4 ns of budget outside and a 10 ns bound, because it changes only between
+shift cycles. The scan shift simulation shifted 7,803 bits through every
+chain of the final netlist without a mismatch.
+
+Registers
+---------
+
+The register map (addresses, access, reset values and fields) and the
+register port's handshake are given in the interface document (Interface of
+dml_doa, sections Registers and Register port). Registers from 0x0000 to
+0x7FFC are in the clk domain and take about six reg_clk cycles an access.
+Those from 0x8000 up are in the reg_clk domain and take about three.
+
+Hand-off views
+--------------
+
+``make views`` writes the views and the register-file report from the final
+database of the layout, with one corner loaded in each session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - view
+     - file
+     - made
+     - checked
+   * - GDS
+     - build/pnr/final.gds
+     - The routed DEF is streamed out and the kit's cell layouts are merged
+       in (scripts/merge_gds.py).
+     - The sign-off run finds every wire, via and pin of the database in it,
+       runs DRC and traces LVS.
+   * - LEF abstract
+     - build/views/dml_doa.lef
+     - Every occupied layer is closed over the L, and the notch is left
+       open.
+     - Its pins are checked against the block's ports, and
+       scripts/check_abstract.py checks the single macro, the square size, a
+       shape for every pin, VDD and VSS, that M1 to M9 cover the L, and that
+       no obstruction or pin lies in the notch.
+   * - Liberty, SS and FF
+     - build/views/dml_doa_slow.lib, build/views/dml_doa_fast.lib
+     - A timing model of each corner alone, with its own SPEF and the tree
+       built, from the func SDC without set_driving_cell.
+     - Compared with flat timing at a few ports of each interface in
+       build/views/liberty_check.rst.
+   * - netlist
+     - build/views/dml_doa.v, build/views/dml_doa_pg.v
+     - Written from the final database, without and with supply pins.
+     - The final netlist is proved equal to the RTL and passes the scan
+       shift simulation.
+   * - SPEF, SS and FF
+     - build/views/dml_doa_slow.spef, build/views/dml_doa_fast.spef
+     - Extracted from the routed layout with the kit's extraction rules.
+     - The flow's routed timing, the clock report and the register-file
+       report read them.
+   * - SDC, func and shift
+     - build/views/dml_doa_func.sdc, build/views/dml_doa_shift.sdc
+     - The constraints of each mode as they apply to the final layout,
+       written with the slow corner's parasitics and the tree built.
+     - Each must define clk and reg_clk at its mode's periods. The sign-off
+       run times the committed constraints of both modes.
+   * - register-file report
+     - build/views/regfile/regfile_slack.rst
+     - Worst setup and hold slack through each register-file port at SS and
+       FF, with start and end points.
+     - The report fails on a missing port or a line it cannot read.
+
+The views differ from the layout and from each other in these ways.
+
+* The GDS holds the memories as cells with their LEF pins alone, because the
+  kit ships no layout for them. They are black boxes in DRC and LVS, and the
+  chip's GDS needs their layouts merged in.
+* The LEF abstract has the full square as its size, obstructs the L on every
+  layer and leaves the notch open (see Outline).
+* The Liberty models cover func mode alone. They have no input driver,
+  because the driver's delay on the clock port would be added to every arc
+  and hide hold at the top, so the top supplies its own drivers. Each was
+  written in a session with its corner alone.
+* Both corners' SPEF come from the same extraction rules, which hold a single
+  model, so the wires are the same at SS and FF and only the cells differ.
+* The SDC of both modes were written with the slow corner's parasitics. They
+  give the port budgets as numbers from the clock arrival at one register's
+  clock pin (set_input_delay and set_output_delay with -reference_pin), where
+  the committed SDC call the sign-off command's helper for the mean clock
+  arrival, which a top flow may not have.
+
+The Liberty models against flat timing at the same corner, in ps, from
+build/views/liberty_check.rst. Setup and hold are the model's constraint
+against the flat data delay less the capture clock latency plus the
+register's own setup or hold time, and clock-to-output and latency are
+compared without derates, as the model holds them. The check covers 13 ports
+and both clocks, 120 rows, and the largest difference is 0.56 ps (det_tready,
+clock to output at SS) against its 2 ps tolerance.
+
+============== ====================== ========= ========= ========= =========
+port           arc                    SS model  SS flat   FF model  FF flat
+============== ====================== ========= ========= ========= =========
+det_tdata[0]   setup rise             -164.64   -164.64   -112.32   -112.32
+det_tdata[0]   hold rise              237.19    237.19    156.26    156.26
+det_tready     clock to output, max   578.58    578.03    337.17    336.80
+steer_tdata[5] setup rise             -194.80   -194.80   -126.77   -126.77
+steer_tdata[5] hold rise              265.19    265.19    168.49    168.49
+steer_tready   clock to output, max   547.54    547.04    325.74    325.59
+res_tready     setup rise             -119.43   -119.43   -89.07    -89.08
+res_tready     hold rise              274.31    274.31    177.31    177.31
+res_tdata[3]   clock to output, max   490.32    489.97    285.77    285.50
+reg_req        setup rise             -58.17    -58.17    -39.42    -39.42
+reg_req        hold rise              102.38    102.38    65.12     65.12
+clk            latency, max rise      383.07    383.07    243.00    243.00
+reg_clk        latency, max rise      164.56    164.56    102.15    102.15
+============== ====================== ========= ========= ========= =========
+
+The register-file report of run 17 (build/views/regfile/regfile_slack.rst),
+in ps on extracted parasitics. Read ports run from the registered address and
+the rows to the port's output register, and write ports from the data,
+address and enable registers to the rows and their clock gates.
+
+.. table::
+   :class: longtable
+
+   ====== ====== ====== ======= ======================================================= =========================================================
+   port   check  corner slack   startpoint                                              endpoint
+   ====== ====== ====== ======= ======================================================= =========================================================
+   R0     setup  SS     63.87   gen_lane[4].u_vrf_slice.r0_addr_q[0]$_DFF_P_/QN         gen_lane[4].u_vrf_slice.r0_q[28]$_DFF_P_/D
+   R0     setup  FF     338.98  gen_lane[3].u_vrf_slice.r0_addr_q[1]$_DFF_P_/QN         gen_lane[3].u_vrf_slice.r0_q[0]$_DFF_P_/D
+   R0     hold   SS     53.18   gen_lane[4].u_vrf_slice.gen_row[4].row_q[10]$_DFF_P_/QN gen_lane[4].u_vrf_slice.r0_q[10]$_DFF_P_/D
+   R0     hold   FF     17.09   gen_lane[4].u_vrf_slice.gen_row[4].row_q[10]$_DFF_P_/QN gen_lane[4].u_vrf_slice.r0_q[10]$_DFF_P_/D
+   R1     setup  SS     69.07   gen_lane[1].u_vrf_slice.r1_addr_q[0]$_DFF_P_/QN         gen_lane[1].u_vrf_slice.r1_q[8]$_DFF_P_/D
+   R1     setup  FF     341.77  gen_lane[3].u_vrf_slice.r1_coef_q$_DFF_P_/QN            gen_lane[3].u_vrf_slice.r1_q[1]$_DFF_P_/D
+   R1     hold   SS     78.75   gen_lane[7].u_lane.coef_q[18]$_DFF_P_/QN                gen_lane[7].u_vrf_slice.r1_q[18]$_DFF_P_/D
+   R1     hold   FF     29.31   gen_lane[2].u_vrf_slice.gen_row[0].row_q[28]$_DFF_P_/QN gen_lane[2].u_vrf_slice.r1_q[28]$_DFF_P_/D
+   R2     setup  SS     50.48   gen_lane[3].u_vrf_slice.r2_addr_q[3]$_DFF_P_/QN         gen_lane[3].u_vrf_slice.r2_q[30]$_DFF_P_/D
+   R2     setup  FF     342.83  gen_lane[4].u_vrf_slice.r2_addr_q[3]$_DFF_P_/QN         gen_lane[4].u_vrf_slice.r2_q[10]$_DFF_P_/D
+   R2     hold   SS     47.38   gen_lane[5].u_vrf_slice.gen_row[4].row_q[15]$_DFF_P_/QN gen_lane[5].u_vrf_slice.r2_q[15]$_DFF_P_/D
+   R2     hold   FF     17.55   gen_lane[4].u_vrf_slice.gen_row[4].row_q[19]$_DFF_P_/QN gen_lane[4].u_vrf_slice.r2_q[19]$_DFF_P_/D
+   W0     setup  SS     107.33  gen_lane[1].u_vrf_slice.w0_addr_q[1]$_DFF_P_/QN         gen_lane[1].u_vrf_slice.gen_row[13].row_q[2]$_DFF_P_/D
+   W0     setup  FF     373.14  gen_lane[5].u_vrf_slice.w0_addr_q[0]$_DFF_P_/QN         gen_lane[5].u_vrf_slice.gen_row[10].u_row_gate.u_cell/ENA
+   W0     hold   SS     73.17   gen_lane[2].u_vrf_slice.w0_data_q[15]$_DFF_P_/QN        gen_lane[2].u_vrf_slice.gen_row[14].row_q[15]$_DFF_P_/D
+   W0     hold   FF     33.79   gen_lane[4].u_vrf_slice.w0_data_q[17]$_DFF_P_/QN        gen_lane[4].u_vrf_slice.gen_row[15].row_q[17]$_DFF_P_/D
+   W1     setup  SS     202.04  gen_lane[6].u_vrf_slice.w1_addr_q[1]$_DFF_P_/QN         gen_lane[6].u_vrf_slice.gen_row[0].u_row_gate.u_cell/ENA
+   W1     setup  FF     424.23  gen_lane[6].u_vrf_slice.w1_addr_q[1]$_DFF_P_/QN         gen_lane[6].u_vrf_slice.gen_row[0].u_row_gate.u_cell/ENA
+   W1     hold   SS     65.03   gen_lane[1].u_vrf_slice.w1_data_q[26]$_DFF_P_/QN        gen_lane[1].u_vrf_slice.gen_row[7].row_q[26]$_DFF_P_/D
+   W1     hold   FF     28.32   gen_lane[1].u_vrf_slice.w1_data_q[26]$_DFF_P_/QN        gen_lane[1].u_vrf_slice.gen_row[7].row_q[26]$_DFF_P_/D
+   ====== ====== ====== ======= ======================================================= =========================================================
+
+Estimates and what was not run
+------------------------------
+
+These figures are estimates:
+
+* All timing through the memories, the register-file read ports included,
+  rests on the kit's typical-only memory views, derated by 10% at both
+  corners.
+* The SPEF, and all timing on them, use the kit's single extraction rule set
+  for both corners.
+* The memories' power (101 of 165.1 mW), and with it the IR drop, rests on a
+  fixed power for each macro.
+
+These were not run:
+
+* timing views at the typical corner, and Liberty models of shift mode
+* flat timing of the block inside the radar processor
+* dynamic drop and current density, as the drop analysis is static
+* antenna checks, as the kit has no antenna rules
+* DRC over the whole die, as the deck ran on a sample of its windows (73,652
+  markers there lie in rules that stock blocks break too)
+* DRC and LVS inside the memories, which are black boxes
