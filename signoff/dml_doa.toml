@@ -1,9 +1,10 @@
 include = "signoff/dml_doa.limits.toml"
 design = "design.json"
 
-# The backpressure test simulates 1 ms, which takes the final netlist about 24 minutes
-# at 0.7 us a second, past the 20-minute time-out of a single test.
-patience = 2
+# The backpressure test simulates about 1.1 ms, which takes the final netlist 25 to 50
+# minutes at the 0.38 to 0.75 us a second measured here, past the 20-minute time-out
+# of a single test; twice that time-out was still too short in run 17.
+patience = 4
 
 # A copy of a finished layout can be judged while the flow goes on: -D layout=FOLDER
 [vars]
