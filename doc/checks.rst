@@ -34,11 +34,11 @@ runs these steps in order.
 ``make signoff`` runs outside CI. It builds every stage to the GDS and the
 hand-off views, runs the whole sign-off command, and then the project's own
 checks on the result: the scan shift simulation, the four-state reset check,
-the floorplan check (utilization over the L and density per tile), the Vt
-mix, clock insertion delay and skew, the routed timing, the hold buffers by
-class (``make hold-report``) and the global-route usage of each pair tile
-(``make route-usage``). Every step runs even when one before it failed, and the target fails
-at the end if any of them failed or the sign-off run did not pass.
+the floorplan check (utilization over the L and density per tile), the Vt mix,
+clock insertion delay and skew, the routed timing, the hold buffers by class
+(``make hold-report``) and the global-route usage of each pair tile (``make
+route-usage``). Every step runs even when one before it failed, and the target
+fails at the end if any of them failed or the sign-off run did not pass.
 
 ``make views`` writes the hand-off views: the GDS (in build/pnr/), and in
 build/views/ the LEF abstract, the Liberty models at SS and at FF, each

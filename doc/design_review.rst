@@ -36,7 +36,7 @@ edge, the SRAM read path and the single port register at each pin.
      - The floorplan check reports density per tile on the placed design.
        Run 14 gives 46.5 to 47.5%, because the lanes synthesize to about
        2,550 um^2 a tile, and the item is open. The routed layout has no
-       overflow against the tracks and no router violation. In run 17
+       overflow against the tracks and no router violation. In run 18
        (make route-usage) the global route fills at most 78, 88, 75 and 83%
        of a layer's tracks at any gcell edge of tiles 0 to 3 on M2 to M7,
        and the 90th percentile of each layer stays at or below 44, 58, 44

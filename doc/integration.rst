@@ -10,9 +10,10 @@ at 1.44 GHz on clk, with a 100 MHz register port on reg_clk that is
 asynchronous to it. The radar processor carries four copies, and each copy is
 integrated as described here.
 
-The figures below are those of run 17, ``make signoff`` on a clean checkout
-of the release commit (tag v1.0), whose layout is that of run 16 (runs/README.rst).
-Timing through the memories rests on typical-only views and is an estimate.
+The figures below are those of run 18, ``make signoff`` on a clean checkout of
+the release commit (tag v1.0), whose layout is that of run 16
+(runs/README.rst). Timing through the memories rests on typical-only views and
+is an estimate.
 
 Outline
 -------
@@ -75,7 +76,8 @@ scan_in[7:0]                    8     south  M5    x 251.24 to 251.92
 The block has 386 signal pins. Each is a 0.084 x 0.024 um shape on M4 at the
 west edge, or 0.024 x 0.084 um on M5 at the south edge, and neighbouring pins
 are at least 0.096 um apart. The clk pin sits at about 0.42 S, below the L's
-centroid, and the clock tree's root buffer stands right above it. The
+centroid, and the trunk's root and centre buffers stand above it, at the
+height of the L's centroid (about 105 um). The
 register port's unread inputs (byte address bits 1:0 and write data bits
 31:8) were placed at both ends of the south edge and are not connected
 inside.
@@ -277,7 +279,7 @@ global placement and then restitched after the clock tree, in the order of
 its leaves. The flops of each clock are shared out evenly among its chains,
 so the lengths below stay as they are. Whether a chain inverts from end to
 end depends on the order, so that column is taken from the final netlist of
-run 17 (make scan-sim).
+run 18 (make scan-sim).
 
 ======= ======== ======= ======================
 chain   clock    flops   end to end
@@ -404,7 +406,7 @@ clk            latency, max rise      383.07    383.07    243.00    243.00
 reg_clk        latency, max rise      164.56    164.56    102.15    102.15
 ============== ====================== ========= ========= ========= =========
 
-The register-file report of run 17 (build/views/regfile/regfile_slack.rst),
+The register-file report of run 18 (build/views/regfile/regfile_slack.rst),
 in ps on extracted parasitics. Read ports run from the registered address and
 the rows to the port's output register, and write ports from the data,
 address and enable registers to the rows and their clock gates.

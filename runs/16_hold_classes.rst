@@ -106,7 +106,7 @@ the stitch fixed::
     SCAN PASS: 8 chains shifted 7803 bits each
 
 The final design has 6,426 cells fewer than run 14 (97,835), and the final
-netlist is equivalent to the RTL. The sign-off run of the same flow is run 17.
+netlist is equivalent to the RTL. The sign-off runs of the same flow are runs 17 and 18.
 
 Global route edges over the adjusted capacity
 ----------------------------------------------
@@ -124,3 +124,25 @@ global routes of the same database with the adjustment of M4 to M7 cut from
 15% to 10%, or of M2 from 50% to 45%, still leave 1 to 5 such edges, in the
 same place. The detailed router finishes them with no violation, so they stay
 as they are.
+
+Sign-off on a copy
+------------------
+
+``signoff run signoff/dml_doa.toml -D layout=build/snap/run16`` on a copy of
+the layout, both modes, about 61 minutes::
+
+    slack setup/func/SS 0.011628 ns (at least 0), gen_lane[7].u_vrf_slice.r1_q[11]$_DFF_P_/QN to gen_lane[7].u_lane.rr_high_q[25]$_DFF_P_/D
+    slack hold/func/FF 0.006284 ns (at least 0), reg_addr[6] to u_reg_port.pin_addr_q[6]$_DFFE_PP_/D
+    FAIL  gatesim      17 of 18 items passed, 3236 s
+            fail final/test=backpressure: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+    FAIL  record       16 of 17 items passed, 0 s
+            fail cell_area_um2: 14992, recorded as 15509 (within 310)
+    SIGNOFF FAIL dml_doa (not signed off): 27 passed; failed: gatesim, record
+
+Every other check passed, the goal on the die area included. The record
+check failed because the hold fix took 517 um^2 of cells out, as it should,
+so the closing run records the figures again. The backpressure test
+simulates 1 ms of the final netlist at about 0.7 us a second, about 24
+minutes, and ran into the 20-minute time-out of a single test at every seed;
+the configuration now sets ``patience = 2``, which doubles the time-outs. The
+closing runs are runs 17 and 18.

@@ -28,6 +28,9 @@ run commit or state                         stage reached WNS   TNS hold overflo
 13  4ddb4d0                                 GDS           +11.7 0   +5.6 0        0         63,867
 14  e26891e, outline frozen                 GDS, sign-off +12.9 0   +5.0 0        0         63,867
 15  3933df0, clean checkout, make signoff   GDS, sign-off +12.9 0   +5.0 0        0         63,867
+16  17bcf3c, chains restitched by the tree  GDS, sign-off +11.6 0   +6.3 0        0         63,867
+17  03656a2, clean checkout, make signoff   GDS, sign-off +11.6 0   +6.3 0        0         63,867
+18  8875846, release 1.0, make signoff      GDS, sign-off +11.6 0   +6.3 0        0         63,867
 === ======================================= ============= ===== === ==== ======== ========= ======
 
 Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
@@ -45,9 +48,13 @@ cells). The records are:
 - ``12_first_full_pass.rst`` (the first routed layout and whole sign-off run)
 - ``14_frozen_outline.rst`` (runs 13 and 14)
 - ``15_make_signoff.rst``
+- ``16_hold_classes.rst`` (hold buffers by class, chains restitched after the tree)
+- ``17_release.rst`` (runs 17 and 18, release 1.0, make signoff from a clean checkout)
 
-The layout picture ``doc/dml_doa.png`` is that of run 14. ``signoff.csv`` holds
-the figures of the sign-off run on run 14, written by ``signoff run --record``.
-``12_signoff.json`` and ``14_signoff.json`` are short excerpts of the two whole
-sign-off runs' report.json (verdict, figures, each check's status and its
-failing items), written by ``scripts/signoff_excerpt.py``.
+The layout picture ``doc/dml_doa.png`` is that of run 16, which runs 17 and
+18 rebuilt. ``signoff.csv`` holds the figures of the sign-off run of run 18,
+written by ``signoff run --record`` (make signoff SIGNOFF_FLAGS=--record).
+``12_signoff.json``, ``14_signoff.json`` and ``18_signoff.json`` are short
+excerpts of the whole sign-off runs' report.json (verdict, figures, each
+check's status and its failing items), written by
+``scripts/signoff_excerpt.py``.

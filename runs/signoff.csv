@@ -1,16 +1,16 @@
 name,figure,value
 dml_doa,bench_candidate_cycles,16
 dml_doa,bench_detection_cycles,12516
-dml_doa,cell_area_um2,15508.6
+dml_doa,cell_area_um2,14991.9
 dml_doa,core_area_um2,62780.3
 dml_doa,die_area_um2,63867.4
 dml_doa,excepted_endpoints,240
 dml_doa,exceptions,14
-dml_doa,hold_slack_ns,0.004984
+dml_doa,hold_slack_ns,0.006284
 dml_doa,max_delays_ns,0.694
 dml_doa,period_ns,0.694
-dml_doa,power_mw,165.78
-dml_doa,setup_slack_ns,0.012853
+dml_doa,power_mw,165.106
+dml_doa,setup_slack_ns,0.011628
 dml_doa,synth_cells,78414
 dml_doa,timed_endpoints,76972
-dml_doa,wire_length_um,915291
+dml_doa,wire_length_um,901735
