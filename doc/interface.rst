@@ -185,10 +185,17 @@ Registers
 Addresses are byte addresses. Registers at 0x0000 to 0x7FFC are in the clk
 domain, and those at 0x8000 and above in the reg_clk domain. A read of an
 unmapped address returns zero, and a write to it or to a read-only register
-is ignored. Bits outside a register's fields read zero. Counters wrap at
-their width. Writing any value to a counter
-clears it, and when the block counts an event in the same clk cycle as the
-clearing write, the write wins and the event is not counted.
+is ignored. Bits outside a register's fields read zero. Writing any value
+to a counter clears it, and when the block counts an event in the same cycle
+as the clearing write, the write wins and the event is not counted. The
+16-bit counters (DET_DROPPED, LOAD_DROPPED, LOAD_ERRORS and REFUSED) stop at
+0xFFFF and hold there until a write clears them, so that a link which lost
+more events than they can count never reads as clean. The 32-bit counters
+(DET_DONE, CAND_COUNT and SWEEP_CYCLES) wrap at their width, because the
+host takes differences of them. REFUSED counts in the reg_clk domain. A
+write to it and a refusal are separate accesses and never fall in one
+reg_clk cycle, and a reg_clk reset (reg_rst_n) clears it, also in a cycle
+with a refusal.
 
 ======= ============= ====== ============ =========================================
 address name          access reset        fields
@@ -233,6 +240,11 @@ Counters:
   at 4.
 * DET_CYCLES holds, for the last detection finished, the clk cycles from the
   cycle it was taken from the buffer to the cycle its result was written.
+* DET_DROPPED, LOAD_DROPPED, LOAD_ERRORS and REFUSED saturate. At 0xFFFF a
+  further event leaves the count at 0xFFFF, and after a clearing write the
+  count starts again from 0 with the next event. Release 1.0 of the block
+  wrapped these four at 65,536 like the 32-bit counters, so on that release a
+  count of 65,536 events read as 0.
 
 STEER_BASE and STEER_POINTS are read when a load starts. A write during a
 load applies to the next one. CTRL.RUN cleared during a detection lets it
@@ -301,6 +313,8 @@ result queue full                   the finished result waits; no new
                                     detection starts; the buffer fills
 register write and hardware update  the write wins in that cycle (counters)
 of one register
+event at a 16-bit counter that      the count stays at 0xFFFF; a clearing
+holds 0xFFFF                        write in that cycle still wins
 STEER_BASE or STEER_POINTS written  the running load keeps the values read
 during a load                       at its first beat
 access during a clk reset           refused at once, counted in REFUSED,
