@@ -27,6 +27,9 @@ all: gds report picture check
 # hand-off views and the register file report
 include flow/views.mk flow/regfile.mk
 
+# ECO 1 on the release database
+include flow/eco.mk
+
 # A stage reruns when the sum of its inputs (files, settings and the sum of the stage
 # before) changes; file dates alone do not count.
 define content_sum

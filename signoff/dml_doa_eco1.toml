@@ -1,0 +1,17 @@
+include = ["signoff/dml_doa.limits.toml", "signoff/dml_doa.common.toml"]
+
+# Release 1.1: release 1.0 with ECO 1, whose sources make eco-source patches into a copy
+design = "build/eco/source/design.json"
+
+[vars]
+layout = "build/eco/pnr"
+
+[files]
+synth = "build/eco/syn/dml_doa.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "ECO 1 is a functional change on the routed database of release 1.0"
