@@ -3,19 +3,27 @@
 # script on the routed release database.
 
 ECO := $(BUILD)/eco
-ECO_SOURCE := $(ECO)/source
-ECO_PATCHES := eco/rtl.patch eco/tests.patch
-ECO_DESIGN := $(ECO_SOURCE)/design.json
+ECO_RTL_PATCH := eco/rtl.patch
+ECO_TESTS_PATCH := eco/tests.patch
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: eco-source
+.PHONY: eco-source eco-tests-on-release
 
-# patched copy of the RTL, the bench and the design description
-eco-source: $(ECO_DESIGN)
+# A patched copy of the RTL, the bench and the design description, which then names the
+# copy's files: $(call patched_copy,PATCHES)
+define patched_copy
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp -r rtl tb design.json $(@D)/
+	for patch in $(1); do patch -p1 -s -d $(@D) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $@ --copy $(@D)
+endef
 
-$(ECO_DESIGN): design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) scripts/eco_design.py
-	rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $@ --copy $(ECO_SOURCE)
+eco-source: $(ECO)/source/design.json
+
+$(ECO)/source/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_RTL_PATCH) $(ECO_TESTS_PATCH) scripts/eco_design.py
+	$(call patched_copy,$(ECO_RTL_PATCH) $(ECO_TESTS_PATCH))
+
+# The new bench on the release 1.0 RTL, where the saturation runs must fail
+$(ECO)/release_source/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_TESTS_PATCH) scripts/eco_design.py
+	$(call patched_copy,$(ECO_TESTS_PATCH))

@@ -1,9 +1,11 @@
 include = ["signoff/dml_doa.limits.toml", "signoff/dml_doa.common.toml"]
 
-# Release 1.1: release 1.0 with ECO 1, whose sources make eco-source patches into a copy
-design = "build/eco/source/design.json"
+# Release 1.1: release 1.0 with ECO 1, whose sources make eco-source patches into a copy.
+# -D source=build/eco/release_source runs the new bench on the release 1.0 RTL.
+design = "$source/design.json"
 
 [vars]
+source = "build/eco/source"
 layout = "build/eco/pnr"
 
 [files]
