@@ -7,7 +7,7 @@ ECO_RTL_PATCH := eco/rtl.patch
 ECO_TESTS_PATCH := eco/tests.patch
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: eco-source eco-tests-on-release
+.PHONY: eco-source eco-synth eco-place eco-route eco
 
 # A patched copy of the RTL, the bench and the design description, which then names the
 # copy's files: $(call patched_copy,PATCHES)
@@ -27,3 +27,57 @@ $(ECO)/source/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_RTL_PAT
 # The new bench on the release 1.0 RTL, where the saturation runs must fail
 $(ECO)/release_source/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_TESTS_PATCH) scripts/eco_design.py
 	$(call patched_copy,$(ECO_TESTS_PATCH))
+
+# synthesis of the patched RTL, with the release's script and constraints
+ECO_SYN := $(ECO)/syn
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+eco-synth: $(ECO_SYN)/dml_doa.v
+
+$(ECO_SYN)/dml_doa.v: $(ECO)/source/design.json tools/synth.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	RTL_FILES="$(call design_files,$<)" SYNTH_SDC=constraints/flow.sdc SYNTH_REPORTS=$(@D) SYNTH_NETLIST=$@ \
+	    $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# the gates of the change, from the two netlists and the routed release
+ECO_RESULTS := $(ECO)/pnr
+ECO_REPORTS := $(ECO_RESULTS)/reports
+ECO_LOGS := $(ECO_RESULTS)/logs
+ECO_PREFIX := eco1_
+ECO_ENABLES := u_csr.gen_counter[0].u_gate.u_cell u_csr.gen_counter[1].u_gate.u_cell \
+               u_csr.gen_counter[2].u_gate.u_cell u_reg_port.u_refused_gate.u_cell
+
+$(ECO)/edits.tcl: $(SYN)/dml_doa.v $(ECO_SYN)/dml_doa.v $(RESULTS)/final.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --release $(SYN)/dml_doa.v --patched $(ECO_SYN)/dml_doa.v --layout $(RESULTS)/final.v \
+	    $(foreach gate,$(ECO_ENABLES),--enable '$(gate)') --prefix $(ECO_PREFIX) --out $@ > $(ECO)/edits.log || { cat $(ECO)/edits.log; exit 1; }
+	cat $(ECO)/edits.log
+
+define eco_stage
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(POST_CTS) INPUT_DB=$(2) ECO_PREFIX=$(ECO_PREFIX) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) $(3) \
+	    $(LAYOUT) flow/$(1).tcl > $(ECO_LOGS)/$(1).log 2>&1 || { tail -20 $(ECO_LOGS)/$(1).log; exit 1; }
+endef
+
+# placement, global route and repair of the new cells
+$(ECO_RESULTS)/1_eco_place.odb: $(RESULTS)/final.odb $(ECO)/edits.tcl flow/eco_place.tcl flow/load.tcl
+	$(call eco_stage,eco_place,$(RESULTS)/final.odb,ECO_EDITS=$(ECO)/edits.tcl)
+eco-place: $(ECO_RESULTS)/1_eco_place.odb
+
+# detailed route of the nets that lost their wires, then fillers and the final database,
+# with the release's own stage scripts
+ECO_PATHS = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS)
+
+$(ECO_RESULTS)/13_detail_route.odb: $(ECO_RESULTS)/1_eco_place.odb flow/detail_route.tcl
+	$(call eco_stage,detail_route,$<,$(ECO_PATHS))
+
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/13_detail_route.odb flow/finish.tcl
+	$(call eco_stage,finish,$<,$(ECO_PATHS) FILL_CELLS="$(FILL_CELLS)")
+
+$(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v: $(ECO_RESULTS)/final.odb
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --out $@ > $(ECO_LOGS)/merge_gds.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/merge_gds.log; exit 1; }
+
+eco-route: $(ECO_RESULTS)/13_detail_route.odb
+eco: $(ECO_RESULTS)/final.gds
