@@ -179,8 +179,10 @@ final-report: $(REPORTS)/final_tns.txt
 $(REPORTS)/final_tns.txt: $(RESULTS)/final.odb flow/report_final.tcl $(VIEWS_SPEF)
 	$(call layout_stage,report_final,$(RESULTS)/final.odb,$(POST_CTS) $(FINAL_SPEF))
 
+# ROUTE_LOG names the log of the stage that ran the last global route.
+ROUTE_LOG ?= global_route.log
 route-check: $(REPORTS)/final_tns.txt scripts/route_check.py
-	python3 scripts/route_check.py --reports $(REPORTS) --logs $(LOGS) --pending signoff/pending
+	python3 scripts/route_check.py --reports $(REPORTS) --logs $(LOGS) --global-route-log $(ROUTE_LOG) --pending signoff/pending
 
 # insertion delay and skew of the trees
 clock-report: $(REPORTS)/clock_summary.txt
@@ -208,9 +210,13 @@ $(BUILD)/dml_doa.png: $(RESULTS)/final.def flow/picture.tcl
 	PICTURE_DEF=$(RESULTS)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-# floorplan and scan targets on the placed design
-check: $(RESULTS)/9_repair_timing.odb
-	python3 scripts/check_floorplan.py --def $(RESULTS)/9_repair_timing.def --out $(REPORTS)/floorplan_check.txt
+# floorplan and scan targets on the placed design, or with CHECK_DEF and CHECK_FLAGS=--routed on a routed one
+CHECK_DEF ?= $(RESULTS)/9_repair_timing.def
+CHECK_FLAGS ?=
+check: $(CHECK_DEF)
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(CHECK_FLAGS) --out $(REPORTS)/floorplan_check.txt
+
+$(RESULTS)/9_repair_timing.def: $(RESULTS)/9_repair_timing.odb
 
 # constraints against the limits, on the placed design
 early: $(RESULTS)/9_repair_timing.odb
@@ -241,32 +247,43 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) lanes-check
 	$(MAKE) scan-sim
+	$(MAKE) eco-source
+	signoff run signoff/dml_doa_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1_function -j $(THREADS)
+	$(MAKE) eco-route-check
 
-# Sign-off: every stage to GDS and the views, the whole sign-off run, then the project's own
-# checks. Each step runs even when one before it failed, and the target fails at the end.
+# Sign-off: every stage to GDS and the views, the ECO on that layout and its views, the
+# whole sign-off run of each configuration, then the project's own checks on each layout.
+# Each check runs even when one before it failed, and the target fails at the end.
 SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report route-usage
-# SIGNOFF_FLAGS=--record has the run write its figures to runs/signoff.csv after a change that moves them.
+# SIGNOFF_FLAGS=--record has the runs write their figures to runs/signoff.csv after a change that moves them.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) gds views
+	$(MAKE) gds layout-views
+	$(MAKE) eco eco-views
 	failed=""; \
-	signoff run signoff/dml_doa.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dml_doa > $(BUILD)/signoff_run.log 2>&1 || failed="signoff-run"; \
-	tail -60 $(BUILD)/signoff_run.log; \
+	for config in dml_doa dml_doa_eco1; do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config > $(BUILD)/signoff_$$config.log 2>&1 \
+	        || failed="$$failed signoff-$$config"; \
+	    tail -60 $(BUILD)/signoff_$$config.log; \
+	    grep -q 'SIGNOFF PASS' $(BUILD)/signoff_$$config.log || failed="$$failed pass-$$config"; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
-	grep -q 'SIGNOFF PASS' $(BUILD)/signoff_run.log || { echo "make signoff: the sign-off run did not pass"; exit 1; }
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # Hold buffers of the routed layout by the path that each repairs, and where they were added
 HOLD_DIR ?= $(REPORTS)/hold
 HOLD_PREFIX ?= hold
+# the database after the tree's repair, whose hold buffers the report tells from later ones
+HOLD_TREE_DB ?= $(RESULTS)/11_repair_clock.odb
 .PHONY: hold-report
-hold-report: $(RESULTS)/final.odb $(RESULTS)/11_repair_clock.odb flow/report_hold.tcl flow/load_corner.tcl \
+hold-report: $(RESULTS)/final.odb $(HOLD_TREE_DB) flow/report_hold.tcl flow/load_corner.tcl \
              scripts/hold_classes.py $(VIEWS_SPEF)
 	@mkdir -p $(HOLD_DIR)
 	HOLD_DIR=$(HOLD_DIR) HOLD_PREFIX=$(HOLD_PREFIX) HOLD_NAMES=$(HOLD_DIR)/after_tree.txt \
-	    INPUT_DB=$(RESULTS)/11_repair_clock.odb $(LAYOUT) flow/report_hold.tcl > $(HOLD_DIR)/names.log 2>&1 \
+	    INPUT_DB=$(HOLD_TREE_DB) $(LAYOUT) flow/report_hold.tcl > $(HOLD_DIR)/names.log 2>&1 \
 	    || { tail -20 $(HOLD_DIR)/names.log; exit 1; }
 	HOLD_DIR=$(HOLD_DIR) HOLD_PREFIX=$(HOLD_PREFIX) INPUT_DB=$(RESULTS)/final.odb CORNER=fast \
 	    PARASITICS=$(VIEWS)/$(TOP)_fast.spef CLOCK_TREE_BUILT=1 CONSTRAINTS=constraints/flow.sdc \

@@ -81,3 +81,31 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def scripts/merge_gds.py
 
 eco-route: $(ECO_RESULTS)/13_detail_route.odb
 eco: $(ECO_RESULTS)/final.gds
+
+# The release's views and checks on the ECO layout. The ECO's own results are never
+# remade from the release's stages (-o).
+ECO_VIEWS := $(ECO)/views
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/source/rtl/%,$(RTL_FILES))
+ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) SYN=$(ECO_SYN) \
+    SCAN=$(ECO)/scan XCHECK=$(ECO)/xcheck RTL_FILES="$(ECO_RTL_FILES)" HOLD_TREE_DB=$(RESULTS)/11_repair_clock.odb \
+    CHECK_DEF=$(ECO_RESULTS)/final.def CHECK_FLAGS=--routed ROUTE_LOG=eco_place.log \
+    $(foreach file,final.odb final.def final.v final.gds 13_detail_route.odb,-o $(ECO_RESULTS)/$(file)) -o $(ECO_SYN)/dml_doa.v
+
+ECO_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report
+
+# The hand-off views of release 1.1 come from the ECO layout.
+.PHONY: views eco-views eco-checks eco-route-check
+views: eco-views
+eco-views: $(ECO_RESULTS)/final.gds
+	$(ECO_MAKE) layout-views
+
+eco-route-check: $(ECO_RESULTS)/final.odb
+	$(ECO_MAKE) route-check
+
+# every check runs, and the target fails at the end if one did
+eco-checks: $(ECO_RESULTS)/final.gds
+	failed=""; \
+	for check in $(ECO_CHECKS); do \
+	    $(ECO_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed: $$failed"; exit 1; fi

@@ -32,10 +32,10 @@ VIEWS_MODES := func shift
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 VIEWS_CHECK := $(VIEWS)/liberty_check.rst
 
-.PHONY: views lef liberty netlist spef sdc liberty-check interface-slack
+.PHONY: layout-views lef liberty netlist spef sdc liberty-check interface-slack
 
-# The register-file report (flow/regfile.mk) is handed over with the views.
-views: $(RESULTS)/final.gds lef liberty netlist spef sdc liberty-check interface-slack regfile-report
+# Views of the layout in RESULTS; the register-file report (flow/regfile.mk) goes with them.
+layout-views: $(RESULTS)/final.gds lef liberty netlist spef sdc liberty-check interface-slack regfile-report
 lef: $(VIEWS_LEF)
 liberty: $(VIEWS_LIBERTY)
 netlist: $(VIEWS_NETLIST)

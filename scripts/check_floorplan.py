@@ -25,6 +25,9 @@ class Unreadable(Exception):
     pass
 
 
+# targets of the placed design, before the tree and its repairs
+PLACEMENT_KEYS = ("floorplan_utilization", "floorplan_tile_density")
+
 def read_lef_sizes(paths):
     sizes = {}
     for path in paths:
@@ -181,6 +184,9 @@ def main():
     parser.add_argument("--tile-density", type=float, default=45.0, help="largest density of a pair tile in percent")
     parser.add_argument("--slvt-limit", type=float, default=32.0)
     parser.add_argument("--pending", default="signoff/pending", help="open items; a listed key does not fail")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout: fillers are left out, and utilization and tile density, "
+                             "which the plan sets for placement, are printed but not judged")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -191,6 +197,9 @@ def main():
         lines.append(text)
 
     def fail(text, key):
+        if args.routed and key in PLACEMENT_KEYS:
+            lines.append(f"NOT JUDGED AFTER ROUTING [{key}] " + text)
+            return
         violations.append((key, text))
         lines.append(f"VIOLATION [{key}] " + text)
 
@@ -216,6 +225,8 @@ def main():
 
     macros_wanted = settings["MACROS"].split()
     components = design["components"]
+    if args.routed:
+        components = {name: item for name, item in components.items() if not item[0].startswith("FILLER")}
     for name, (master, x, y, orient, status) in components.items():
         if master not in sizes:
             sys.exit(f"check_floorplan: cannot read the inputs: no LEF size for {master} ({name})")
@@ -432,7 +443,8 @@ def main():
             if row and not row.startswith("#"):
                 listed.add(row.split()[0])
     failing_keys = {key for key, text in violations}
-    for key in sorted(listed & KEYS - failing_keys):
+    judged = KEYS - set(PLACEMENT_KEYS) if args.routed else KEYS
+    for key in sorted(listed & judged - failing_keys):
         fail(f"{args.pending} lists {key}, but nothing under it fails", "pending")
     unlisted = [(key, text) for key, text in violations if key not in listed]
     lines.append(f"{len(violations) - len(unlisted)} violations listed in {args.pending}")
