@@ -28,15 +28,21 @@ $(ECO)/source/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_RTL_PAT
 $(ECO)/release_source/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_TESTS_PATCH) scripts/eco_design.py
 	$(call patched_copy,$(ECO_TESTS_PATCH))
 
-# synthesis of the patched RTL, with the release's script and constraints
+# Synthesis of the patched RTL, with the release's script and constraints. It reruns when
+# the patched files' content changes, so a change of the test patch alone leaves it.
 ECO_SYN := $(ECO)/syn
-design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/source/rtl/%,$(RTL_FILES))
+
+$(ECO_RTL_FILES): $(ECO)/source/design.json
 
 eco-synth: $(ECO_SYN)/dml_doa.v
 
-$(ECO_SYN)/dml_doa.v: $(ECO)/source/design.json tools/synth.tcl $(SDC_FILES)
+$(ECO)/stamps/synth.sum: $(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
+	$(call content_sum,)
+
+$(ECO_SYN)/dml_doa.v: $(ECO)/stamps/synth.sum
 	@mkdir -p $(@D)
-	RTL_FILES="$(call design_files,$<)" SYNTH_SDC=constraints/flow.sdc SYNTH_REPORTS=$(@D) SYNTH_NETLIST=$@ \
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=constraints/flow.sdc SYNTH_REPORTS=$(@D) SYNTH_NETLIST=$@ \
 	    $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 # the gates of the change, from the two netlists and the routed release
@@ -85,8 +91,7 @@ eco: $(ECO_RESULTS)/final.gds
 # The release's views and checks on the ECO layout. The ECO's own results are never
 # remade from the release's stages (-o).
 ECO_VIEWS := $(ECO)/views
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/source/rtl/%,$(RTL_FILES))
-ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) SYN=$(ECO_SYN) \
+ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) VIEWS=$(ECO_VIEWS) SYN=$(ECO_SYN) \
     SCAN=$(ECO)/scan XCHECK=$(ECO)/xcheck RTL_FILES="$(ECO_RTL_FILES)" HOLD_TREE_DB=$(RESULTS)/11_repair_clock.odb \
     CHECK_DEF=$(ECO_RESULTS)/final.def CHECK_FLAGS=--routed ROUTE_LOG=eco_place.log \
     $(foreach file,final.odb final.def final.v final.gds 13_detail_route.odb,-o $(ECO_RESULTS)/$(file)) -o $(ECO_SYN)/dml_doa.v
