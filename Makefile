@@ -249,10 +249,11 @@ ci:
 	$(MAKE) scan-sim
 	$(MAKE) eco-source
 	signoff run signoff/dml_doa_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1_function -j $(THREADS)
-	$(MAKE) eco-route-check
+	$(MAKE) eco-route-check eco-equiv
 
 # Sign-off: every stage to GDS and the views, the ECO on that layout and its views, the
-# whole sign-off run of each configuration, then the project's own checks on each layout.
+# whole sign-off run of each configuration (the ECO's first, as the one that changes),
+# then the project's own checks on each layout.
 # Each check runs even when one before it failed, and the target fails at the end.
 SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report route-usage
 # SIGNOFF_FLAGS=--record has the runs write their figures to runs/signoff.csv after a change that moves them.
@@ -261,7 +262,7 @@ signoff:
 	$(MAKE) gds layout-views
 	$(MAKE) eco eco-views
 	failed=""; \
-	for config in dml_doa dml_doa_eco1; do \
+	for config in dml_doa_eco1 dml_doa; do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config > $(BUILD)/signoff_$$config.log 2>&1 \
 	        || failed="$$failed signoff-$$config"; \
 	    tail -60 $(BUILD)/signoff_$$config.log; \

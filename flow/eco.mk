@@ -114,3 +114,8 @@ eco-checks: $(ECO_RESULTS)/final.gds
 	    $(ECO_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed: $$failed"; exit 1; fi
+
+# equivalence of the ECO's final netlist with the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(ECO_RESULTS)/final.v
+	$(ECO_MAKE) EQUIV=$(ECO)/equiv equiv
