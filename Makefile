@@ -204,9 +204,10 @@ $(REPORTS)/placed_slack.txt: $(RESULTS)/9_repair_timing.odb flow/report_placed.t
 	python3 scripts/path_summary.py $(REPORTS)/placed_setup_paths.txt > $(REPORTS)/placed_worst_paths.txt
 
 # picture of the routed layout
-picture: $(BUILD)/dml_doa.png
+PICTURE ?= $(BUILD)/dml_doa.png
+picture: $(PICTURE)
 
-$(BUILD)/dml_doa.png: $(RESULTS)/final.def flow/picture.tcl
+$(PICTURE): $(RESULTS)/final.def flow/picture.tcl
 	PICTURE_DEF=$(RESULTS)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 

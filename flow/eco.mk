@@ -99,10 +99,13 @@ ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REP
 ECO_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report
 
 # The hand-off views of release 1.1 come from the ECO layout.
-.PHONY: views eco-views eco-checks eco-route-check
+.PHONY: views eco-views eco-checks eco-route-check eco-picture
 views: eco-views
 eco-views: $(ECO_RESULTS)/final.gds
 	$(ECO_MAKE) layout-views
+
+eco-picture: $(ECO_RESULTS)/final.def
+	$(ECO_MAKE) PICTURE=$(ECO)/dml_doa.png picture
 
 eco-route-check: $(ECO_RESULTS)/final.odb
 	$(ECO_MAKE) route-check
