@@ -30,22 +30,58 @@ runs these steps in order.
 9. The four-state reset check on the RTL and the synthesized netlist, and
    the LANES elaboration check.
 10. The scan shift simulation on the final netlist.
+11. ECO 1: the patched copy of the sources (``make eco-source``),
+    ``signoff run signoff/dml_doa_eco1.toml --only lock,design,bench``, the
+    ECO on the routed release database through detailed routing, fillers and
+    its route check (``make eco-route-check``), and the equivalence check of
+    its final netlist against the patched RTL (``make eco-equiv``).
 
-``make signoff`` runs outside CI. It builds every stage to the GDS and the
-hand-off views, runs the whole sign-off command, and then the project's own
-checks on the result: the scan shift simulation, the four-state reset check,
+On a clean checkout of commit 4f6aa45 with an empty home, ``.ci/run`` passed
+in 40 minutes at THREADS=4 while a sign-off run shared the machine, which is
+over the 30-minute aim.
+
+``make signoff`` runs outside CI. It builds release 1.0 through every stage
+to the GDS and its views (``make layout-views``), runs ECO 1 on that database
+and writes the ECO's views, runs the whole sign-off command on the ECO's
+configuration and then on the release's, and then the project's own checks
+on the release layout: the scan shift simulation, the four-state reset check,
 the floorplan check (utilization over the L and density per tile), the Vt mix,
 clock insertion delay and skew, the routed timing, the hold buffers by class
 (``make hold-report``) and the global-route usage of each pair tile (``make
-route-usage``). Every step runs even when one before it failed, and the target
-fails at the end if any of them failed or the sign-off run did not pass.
+route-usage``). ``make eco-checks`` then runs the same checks on the ECO
+layout, but for the global-route usage, which needs the segments of a full
+global route. Every step runs even when one before it failed, and the target
+fails at the end if any of them failed or a sign-off run did not pass.
 
-``make views`` writes the hand-off views: the GDS (in build/pnr/), and in
-build/views/ the LEF abstract, the Liberty models at SS and at FF, each
-written with that corner alone and compared with flat timing at ports of
-each interface, the final netlist, the SPEF of each corner, the SDC of each
-mode, the worst slack at each interface and the register-file report. ``make picture`` draws the layout. The tools behind each step
-are listed in the tools document (Tools, section Versions and steps).
+``make views`` writes the hand-off views of release 1.1 from the ECO database
+into build/eco/views/ (the GDS is build/eco/pnr/final.gds): the LEF abstract,
+the Liberty models at SS and at FF, each written with that corner alone and
+compared with flat timing at ports of each interface, the final netlist, the
+SPEF of each corner, the SDC of each mode, the worst slack at each interface
+and the register-file report. ``make layout-views`` writes the same views of
+release 1.0 into build/views/. ``make picture`` draws the layout. The tools
+behind each step are listed in the tools document (Tools, section Versions
+and steps).
+
+ECO 1
+-----
+
+The release's RTL, bench and layout stages stay as they were at release 1.0,
+so ``make`` still rebuilds its database, and the lock holds rtl/ as at v1.0.
+eco/rtl.patch and eco/tests.patch change a copy: ``make eco-source`` copies
+rtl/, tb/ and design.json to build/eco/source/, applies both patches and
+points the copy's design description at its files. The sign-off
+configuration signoff/dml_doa_eco1.toml reads that copy, the patched
+synthesis (build/eco/syn/) and the ECO layout (build/eco/pnr/), with the
+release's limits, modes and crossings (signoff/dml_doa.common.toml), a
+[frozen] table on the release DEF and goals on the size of the change.
+``-D source=build/eco/release_source`` runs it on a copy with the test patch
+alone, where the two new runs must fail.
+
+The ECO's stages are in flow/eco.mk: patched synthesis, the edit list
+(scripts/eco_cones.py, build/eco/edits.tcl), flow/eco_place.tcl, and the
+release's detailed-route and finish scripts on the ECO folder. runs/19_eco1.rst
+gives what the change touched.
 
 The project's own checks
 ------------------------
@@ -73,6 +109,8 @@ means something. The last column says what runs it, where "both" stands for
    * - floorplan and scan check
      - A det\_ pin moved onto an edge of the notch, signoff/pending without
        the tile-density row, and a pending row under which nothing fails.
+       With ``--routed`` (the ECO layout, where utilization and tile density
+       are printed, not judged), a new ECO cell moved into the notch.
      - scripts/check_floorplan.py (make check), in both
    * - supply pins after repair
      - A cell with a supply pin off its net, and the scan-out buffers before
@@ -99,8 +137,21 @@ means something. The last column says what runs it, where "both" stands for
        every chain.
      - make scan-sim, in both
    * - route check
-     - A hold report at -3.2 ps, and a missing router log.
-     - make route-check, in both
+     - A hold report at -3.2 ps, and a missing router log; for the ECO, its
+       global-route log without the router's no-marker line, and with an
+       overflow of 3 edges short of tracks added.
+     - make route-check, in both, and make eco-route-check
+   * - ECO edit list
+     - A name that is no clock gate, and the release netlist given as the
+       patched one. A clock gate whose enable synthesis merely restructured
+       (u_csr.u_rdata_gate) passes, so the list of changed gates comes from
+       the patch (ECO_ENABLES in flow/eco.mk) and the equivalence checks
+       prove the result.
+     - scripts/eco_cones.py (make eco), in both
+   * - ECO equivalence
+     - The release 1.0 final netlist against the patched RTL (no proof,
+       exit 2).
+     - make eco-equiv, in make ci
    * - clock summary
      - Arrivals without the fast corner, and arrivals without port
        registers.
@@ -151,16 +202,19 @@ doc/                specification (plan.rst), interface (interface.rst), design
                     review (design_review.rst), integration notes
                     (integration.rst), verification and checks (checks.rst)
 model/              Python reference model, case generator and slot check
-rtl/                SystemVerilog, one module per file, with ``dml_doa`` as top
+rtl/                SystemVerilog of release 1.0, one module per file, top ``dml_doa``
 tb/                 self-checking testbench, four-state reset check, scan shift
                     testbench, and behavioural models of the memory macros
 tests/cases/        generated grids, detections and expected results
 constraints/        SDC of the func and shift modes, and the SDC of the flow
-flow/               layout scripts and settings by stage, the hand-off views and
-                    the register-file report
+flow/               layout scripts and settings by stage, the ECO stages
+                    (eco.mk, eco_place.tcl), the hand-off views and the
+                    register-file report
+eco/                RTL and test patches of ECO 1
 scripts/            checks of the floorplan, scan chains, clocks, routing, slack
                     and Vt mix, and the GDS merge
-signoff/            sign-off configuration, locked limits and open items
+signoff/            sign-off configurations of release 1.0 and of ECO 1, the
+                    parts they share, locked limits and open items
 runs/               table and records of the layout runs
 tools/              commands and versions of the synthesis, layout, simulation
                     and equivalence tools (tools/README.rst)

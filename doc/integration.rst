@@ -10,10 +10,16 @@ at 1.44 GHz on clk, with a 100 MHz register port on reg_clk that is
 asynchronous to it. The radar processor carries four copies, and each copy is
 integrated as described here.
 
-The figures below are those of run 18, ``make signoff`` on a clean checkout of
-the release commit (tag v1.0), whose layout is that of run 16
-(runs/README.rst). Timing through the memories rests on typical-only views and
-is an estimate.
+This is release 1.1: release 1.0 (tag v1.0) with ECO 1, which makes the four
+16-bit error counters stop at 0xFFFF (see Registers). The ECO added 48 cells
+to the routed release 1.0 layout and moved none, so the outline, pins, power
+grid, clock tree and every figure of the ports are those of release 1.0 or
+within a fraction of a picosecond of them. Unless a figure names another run,
+it is that of run 18, ``make signoff`` on a clean checkout of the release 1.0
+commit, whose layout is that of run 16 (runs/README.rst). The section Release
+1.1 gives the figures that ECO 1 moved, from run 20, ``make signoff`` on a
+clean checkout of commit 796ef22 (tag v1.1). Timing through the memories rests
+on typical-only views and is an estimate.
 
 Outline
 -------
@@ -192,9 +198,9 @@ The sign-off run's worst slack bounds every interface from below. It is
 +11.6 ps for setup at SS (a register-file read path inside) and +6.3 ps for
 hold at FF in func, a port path from reg_addr[6] to its port register, and
 +433 ps for setup at SS and +6.3 ps for hold at FF in shift. The worst
-output hold is +45.3 ps at FF (res_tlast). ``make views`` times the paths
-from each interface's inputs and to its outputs on the same extracted SPEF
-(build/views/interface_slack.rst), in ps. Its figures are the flow's own
+output hold is +45.3 ps at FF (res_tlast). The views time the paths from
+each interface's inputs and to its outputs on the same extracted SPEF
+(build/views/interface_slack.rst of release 1.0), in ps. Its figures are the flow's own
 timing, which read 0.9 ps more hold at reg_addr[6] than the sign-off run.
 
 ========== ====== =============== =============== =============== ===============
@@ -305,11 +311,20 @@ dml_doa, sections Registers and Register port). Registers from 0x0000 to
 0x7FFC are in the clk domain and take about six reg_clk cycles an access.
 Those from 0x8000 up are in the reg_clk domain and take about three.
 
+In release 1.1, DET_DROPPED, LOAD_DROPPED, LOAD_ERRORS and REFUSED stop at
+0xFFFF and hold there until a write clears them, so software can read 0xFFFF
+as 65,535 events or more. Release 1.0 wrapped them at 65,536. The 32-bit
+counters (DET_DONE, CAND_COUNT and SWEEP_CYCLES) wrap in both releases, so
+differences of two readings stay valid.
+
 Hand-off views
 --------------
 
-``make views`` writes the views and the register-file report from the final
-database of the layout, with one corner loaded in each session.
+``make views`` writes the views of release 1.1 and its register-file report
+from the final database of the ECO layout, with one corner loaded in each
+session, into build/eco/views/; the GDS is build/eco/pnr/final.gds. ``make
+layout-views`` writes the same views of release 1.0 into build/views/, with
+its GDS in build/pnr/.
 
 .. list-table::
    :header-rows: 1
@@ -320,13 +335,13 @@ database of the layout, with one corner loaded in each session.
      - made
      - checked
    * - GDS
-     - build/pnr/final.gds
+     - build/eco/pnr/final.gds
      - The routed DEF is streamed out and the kit's cell layouts are merged
        in (scripts/merge_gds.py).
      - The sign-off run finds every wire, via and pin of the database in it,
        runs DRC and traces LVS.
    * - LEF abstract
-     - build/views/dml_doa.lef
+     - build/eco/views/dml_doa.lef
      - Every occupied layer is closed over the L, and the notch is left
        open.
      - Its pins are checked against the block's ports, and
@@ -334,29 +349,29 @@ database of the layout, with one corner loaded in each session.
        shape for every pin, VDD and VSS, that M1 to M9 cover the L, and that
        no obstruction or pin lies in the notch.
    * - Liberty, SS and FF
-     - build/views/dml_doa_slow.lib, build/views/dml_doa_fast.lib
+     - build/eco/views/dml_doa_slow.lib, build/eco/views/dml_doa_fast.lib
      - A timing model of each corner alone, with its own SPEF and the tree
        built, from the func SDC without set_driving_cell.
      - Compared with flat timing at a few ports of each interface in
-       build/views/liberty_check.rst.
+       build/eco/views/liberty_check.rst.
    * - netlist
-     - build/views/dml_doa.v, build/views/dml_doa_pg.v
+     - build/eco/views/dml_doa.v, build/eco/views/dml_doa_pg.v
      - Written from the final database, without and with supply pins.
      - The final netlist is proved equal to the RTL and passes the scan
        shift simulation.
    * - SPEF, SS and FF
-     - build/views/dml_doa_slow.spef, build/views/dml_doa_fast.spef
+     - build/eco/views/dml_doa_slow.spef, build/eco/views/dml_doa_fast.spef
      - Extracted from the routed layout with the kit's extraction rules.
      - The flow's routed timing, the clock report and the register-file
        report read them.
    * - SDC, func and shift
-     - build/views/dml_doa_func.sdc, build/views/dml_doa_shift.sdc
+     - build/eco/views/dml_doa_func.sdc, build/eco/views/dml_doa_shift.sdc
      - The constraints of each mode as they apply to the final layout,
        written with the slow corner's parasitics and the tree built.
      - Each must define clk and reg_clk at its mode's periods. The sign-off
        run times the committed constraints of both modes.
    * - register-file report
-     - build/views/regfile/regfile_slack.rst
+     - build/eco/views/regfile/regfile_slack.rst
      - Worst setup and hold slack through each register-file port at SS and
        FF, with start and end points.
      - The report fails on a missing port or a line it cannot read.
@@ -381,7 +396,7 @@ The views differ from the layout and from each other in these ways.
   arrival, which a top flow may not have.
 
 The Liberty models against flat timing at the same corner, in ps, from
-build/views/liberty_check.rst. Setup and hold are the model's constraint
+build/views/liberty_check.rst of release 1.0. Setup and hold are the model's constraint
 against the flat data delay less the capture clock latency plus the
 register's own setup or hold time, and clock-to-output and latency are
 compared without derates, as the model holds them. The check covers 13 ports
@@ -406,7 +421,7 @@ clk            latency, max rise      383.07    383.07    243.00    243.00
 reg_clk        latency, max rise      164.56    164.56    102.15    102.15
 ============== ====================== ========= ========= ========= =========
 
-The register-file report of run 18 (build/views/regfile/regfile_slack.rst),
+The register-file report of run 18 (build/views/regfile/regfile_slack.rst of release 1.0),
 in ps on extracted parasitics. Read ports run from the registered address and
 the rows to the port's output register, and write ports from the data,
 address and enable registers to the rows and their clock gates.
@@ -438,6 +453,37 @@ address and enable registers to the rows and their clock gates.
    W1     hold   SS     65.03   gen_lane[1].u_vrf_slice.w1_data_q[26]$_DFF_P_/QN        gen_lane[1].u_vrf_slice.gen_row[7].row_q[26]$_DFF_P_/D
    W1     hold   FF     28.32   gen_lane[1].u_vrf_slice.w1_data_q[26]$_DFF_P_/QN        gen_lane[1].u_vrf_slice.gen_row[7].row_q[26]$_DFF_P_/D
    ====== ====== ====== ======= ======================================================= =========================================================
+
+Release 1.1
+-----------
+
+ECO 1 was made on the routed release 1.0 database (runs/19_eco1.rst). It
+added 47 gates that close the clock gates of the four 16-bit error counters
+at 0xFFFF, and one buffer on the synchronized clk reset in the register port.
+No cell moved and none was removed, and the outline, pins, power grid and
+clock tree are unchanged, as the sign-off command's frozen check confirms.
+These figures moved, in run 20 against run 18:
+
+================================= =============== ===============
+figure                            release 1.0     release 1.1
+================================= =============== ===============
+hold, func and shift, FF          +6.284 ps       +6.222 ps
+hold, func and shift, SS          +21.068 ps      +22.264 ps
+setup, shift, SS                  +433.5 ps       +433.1 ps
+placed cells                      91,395          91,443
+cell area                         14,991.9 um^2   14,996.1 um^2
+wire length                       901,735 um      902,859 um
+power, workload                   165.106 mW      165.108 mW
+================================= =============== ===============
+
+Setup at SS (+11.6 ps), the IR drop, the port skew and the die stay as they
+were. Run 20's views of release 1.1 (build/eco/views/) time every
+interface within 0.9 ps of release 1.0's views but for the scan outputs,
+whose setup at SS reads 104.67 ps in func and 5,469.06 ps in shift (110.42
+and 5,506.78 ps before); the register-file report moved by 0.01 ps at most,
+and the Liberty models differ from flat timing by 0.56 ps at most, as before.
+The worst hold at FF is still the port path from reg_addr[6], +7.21 ps in the
+flow's own timing.
 
 Estimates and what was not run
 ------------------------------

@@ -31,6 +31,8 @@ run commit or state                         stage reached WNS   TNS hold overflo
 16  17bcf3c, chains restitched by the tree  GDS, sign-off +11.6 0   +6.3 0        0         63,867
 17  03656a2, clean checkout, make signoff   GDS, sign-off +11.6 0   +6.3 0        0         63,867
 18  8875846, release 1.0, make signoff      GDS, sign-off +11.6 0   +6.3 0        0         63,867
+19  a33c3b4 to 796ef22, ECO 1 on run 18     ECO, by group +11.6 0   +6.2 0        0         63,867
+20  796ef22, release 1.1, make signoff      GDS, sign-off +11.6 0   +6.2 0        0         63,867
 === ======================================= ============= ===== === ==== ======== ========= ======
 
 Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
@@ -50,11 +52,20 @@ cells). The records are:
 - ``15_make_signoff.rst``
 - ``16_hold_classes.rst`` (hold buffers by class, chains restitched after the tree)
 - ``17_release.rst`` (runs 17 and 18, release 1.0, make signoff from a clean checkout)
+- ``19_eco1.rst`` (runs 19 and 20, ECO 1 and release 1.1, make signoff from a clean
+  checkout of both releases)
 
-The layout picture ``doc/dml_doa.png`` is that of run 16, which runs 17 and
-18 rebuilt. ``signoff.csv`` holds the figures of the sign-off run of run 18,
-written by ``signoff run --record`` (make signoff SIGNOFF_FLAGS=--record).
-``12_signoff.json``, ``14_signoff.json`` and ``18_signoff.json`` are short
-excerpts of the whole sign-off runs' report.json (verdict, figures, each
-check's status and its failing items), written by
-``scripts/signoff_excerpt.py``.
+Run 19 is the ECO in the working folder on the release database of run 18's
+layout (rebuilt there byte for byte), judged by the sign-off command's frozen,
+slack, electrical, clocks and structure checks; its hold figure is the
+sign-off's at FF. Run 20 rebuilt release 1.0 (the same DEF as run 18) and the
+ECO (the same DEF as run 19) from a clean checkout.
+
+The layout picture ``doc/dml_doa.png`` is that of the ECO layout of runs 19
+and 20 (``make eco-picture``). ``signoff.csv`` holds the figures of run 20's
+sign-off runs of both configurations, written by ``signoff run --record``
+(make signoff SIGNOFF_FLAGS=--record). ``12_signoff.json``,
+``14_signoff.json``, ``18_signoff.json``, ``20_signoff.json`` and
+``20_signoff_eco1.json`` are short excerpts of the whole sign-off runs'
+report.json (verdict, figures, each check's status and its failing items),
+written by ``scripts/signoff_excerpt.py``.

@@ -14,3 +14,18 @@ dml_doa,setup_slack_ns,0.011628
 dml_doa,synth_cells,78414
 dml_doa,timed_endpoints,76972
 dml_doa,wire_length_um,901735
+dml_doa_eco1,bench_candidate_cycles,16
+dml_doa_eco1,bench_detection_cycles,12516
+dml_doa_eco1,cell_area_um2,14996.1
+dml_doa_eco1,core_area_um2,62780.3
+dml_doa_eco1,die_area_um2,63867.4
+dml_doa_eco1,excepted_endpoints,240
+dml_doa_eco1,exceptions,14
+dml_doa_eco1,hold_slack_ns,0.006222
+dml_doa_eco1,max_delays_ns,0.694
+dml_doa_eco1,period_ns,0.694
+dml_doa_eco1,power_mw,165.108
+dml_doa_eco1,setup_slack_ns,0.011628
+dml_doa_eco1,synth_cells,78337
+dml_doa_eco1,timed_endpoints,76972
+dml_doa_eco1,wire_length_um,902859
