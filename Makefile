@@ -33,6 +33,9 @@ include flow/eco.mk
 # spare cells on the ECO database
 include flow/spare.mk
 
+# ECO 2 on the spare cells of release 1.2
+include flow/eco2.mk
+
 # A stage reruns when the sum of its inputs (files, settings and the sum of the stage
 # before) changes; file dates alone do not count.
 define content_sum

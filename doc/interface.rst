@@ -124,6 +124,35 @@ one beat a cycle, after one idle cycle at its first beat. The
 grid memory keeps its contents through every reset, and a load cut short by
 a reset or a framing fault leaves the points it has written.
 
+A load starts in the cycle that its first beat reaches the head of the
+port's registers and arms the load, which is the cycle before LOADING rises.
+For a first beat that cuts a running load, LOADING simply stays set. A load's
+framing fault is reported in the cycle after the beat that ended the load,
+which is the cycle that LOAD_ERRORS counts it.
+
+Grid faults
+~~~~~~~~~~~
+
+A framing fault leaves the grid partly written, so the block stops starting
+detections and says why. In the cycle that a fault is reported, CTRL.RUN is
+cleared and STATUS.GRID_FAULT is set. Detections that wait in the buffer stay
+there, and the buffer goes on taking new ones until it is full. No detection
+runs at that moment, because a load holds the grid from its first beat to
+its last and a detection never starts while it does. The host recovers by
+loading the grid again and then writing 1 to CTRL.RUN, after which the
+waiting detections start in order.
+
+GRID_FAULT is cleared by the next load start, so it reads zero in every
+STATUS read that also shows LOADING set for the new load. A beat with
+steer_tuser that cuts a running load starts its own load before the cut
+load's fault is reported, so after a cut GRID_FAULT stays set while the
+cutting load runs and until a later load starts. A load start in the cycle
+that a fault is reported (a first beat right behind the faulty load's last
+one) belongs to a later load and wins, so GRID_FAULT stays clear, while RUN
+is still cleared. Clearing on the level of LOADING would have cost one wire
+less in the change, but would have cleared the bit inside the load that cut
+the faulty one and so hidden that fault from the host.
+
 Results (``res_``, clk)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -203,7 +232,8 @@ address name          access reset        fields
 0x0000  ID            RO     0x0D0A_0008  31:8 block code 0x0D0A00, 7:0 lane count
 0x0004  CTRL          RW     0x0000_0001  0 RUN: detections start only while set
 0x0008  STATUS        RO     see fields   0 BUSY, 1 LOADING, 2 DET_FULL, 3 RES_FULL,
-                                          14:8 DET_COUNT, 23:16 RES_COUNT
+                                          4 GRID_FAULT, 14:8 DET_COUNT,
+                                          23:16 RES_COUNT
 0x000C  STEER_BASE    RW     0            7:0 first grid point of the next load
 0x0010  STEER_POINTS  RW     255          7:0 points in the next load, less one
 0x0014  DET_DROPPED   RC     0            15:0 detection packets dropped
@@ -228,6 +258,9 @@ STATUS fields:
   many wait, a detection being counted from its last beat.
 * RES_FULL is set while 128 results wait, and RES_COUNT (0 to 128) gives how
   many wait. A result leaves the count when its beat 1 is taken.
+* GRID_FAULT is set by a steering load's framing fault and cleared by the
+  next load start (see Grid faults). Its reset value is 0. Releases 1.0 to
+  1.2 of the block read this bit as zero, and there a fault left RUN set.
 
 Counters:
 
@@ -248,7 +281,9 @@ Counters:
 
 STEER_BASE and STEER_POINTS are read when a load starts. A write during a
 load applies to the next one. CTRL.RUN cleared during a detection lets it
-finish and holds the next one in the buffer.
+finish and holds the next one in the buffer. Hardware clears RUN on a grid
+fault, and a CTRL write in the same cycle wins, as the write does for every
+register that hardware also updates.
 
 Resets
 ------
@@ -266,7 +301,10 @@ A reset of the clk domain (rst_n low) alone:
 * empties the detection buffer and the result queue, drops a detection or a
   load in progress (its points written so far stay in the grid), and stops a
   running estimate without a result;
-* returns every clk-domain register to its reset value.
+* returns every clk-domain register to its reset value, so RUN is set and
+  GRID_FAULT cleared. The grid keeps what the faulty load wrote, so after a
+  clk reset that follows a grid fault the host must reload the grid before
+  detections arrive, or write 0 to CTRL.RUN first.
 
 det_tready and steer_tready rise within four clk cycles after rst_n rises, and
 a beat offered in the first cycle that they are high is accepted. Queued
@@ -275,7 +313,8 @@ the reset finishes.
 
 A reset of the reg_clk domain (reg_rst_n low) alone returns the register
 port and the reg_clk-domain registers to their reset values, and lowers
-reg_ack. The clk domain, its registers and its traffic are not disturbed. A
+reg_ack. The clk domain, its registers and its traffic are not disturbed,
+so RUN and GRID_FAULT keep their values. A
 request held during the reset, or raised in the first cycle after it, is
 served once the port is out of reset. An access that a reg_clk reset cuts
 short may already have reached the clk domain, and it can then be performed
@@ -311,8 +350,19 @@ load waiting and detections queued  the load goes first
 detection buffer full               det_tready low until a slot frees
 result queue full                   the finished result waits; no new
                                     detection starts; the buffer fills
-register write and hardware update  the write wins in that cycle (counters)
-of one register
+register write and hardware update  the write wins in that cycle (counters,
+of one register                     and CTRL.RUN against a grid fault)
+grid fault and CTRL write in one    RUN takes the written value; GRID_FAULT
+cycle                               is set
+grid fault while detections wait    they stay in the buffer and start, in
+in the buffer                       order, only after RUN is written to 1
+load start while GRID_FAULT is set  GRID_FAULT clears as LOADING rises; RUN
+                                    stays as it is until the host writes it
+load start in the cycle that a      the start wins: GRID_FAULT stays clear,
+fault is reported                   RUN is cleared
+first beat that cuts a running      the fault sets GRID_FAULT and clears RUN
+load                                while the cutting load runs; a later
+                                    load start clears GRID_FAULT
 event at a 16-bit counter that      the count stays at 0xFFFF; a clearing
 holds 0xFFFF                        write in that cycle still wins
 STEER_BASE or STEER_POINTS written  the running load keeps the values read
