@@ -11,3 +11,6 @@ tool-versions:
 	@eqcheck --version
 
 .PHONY: tool-versions
+
+# mapping of an ECO's cut cones onto the spare types
+SPARE_MAPPING = gatesyn tools/spare_map.tcl
