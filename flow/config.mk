@@ -88,3 +88,15 @@ export SPARE_PIN_CHANNEL = 7
 export SPARE_FREE = 3
 SPARE_VARS = SPARE_PREFIX SPARE_TIE SPARE_GENERAL SPARE_CONTROL SPARE_CONTROL_UNITS SPARE_CONTROL_CELLS SPARE_REACH \
     SPARE_CONTROL_REACH SPARE_MARGIN SPARE_PITCH SPARE_PIN_CHANNEL SPARE_FREE
+
+# ECO 2 on the spares: the types that its gates may take, the flop, the subtree that the flop
+# joins (that of CTRL.RUN's register), the prefix of its nets and the layers it may route on
+export FIX_TYPES = INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L \
+    AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L OR4x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export FIX_FLOP = SDFHx1_ASAP7_75t_L
+export FIX_BUFFER = BUFx2_ASAP7_75t_L
+export FIX_MAX_WIRE = 40
+export FIX_CLOCK_LIKE = u_csr.run_q$$_DFFE_PP_
+export FIX_PREFIX = eco2_
+export FIX_MIN_LAYER = M2
+export FIX_MAX_LAYER = M4

@@ -67,8 +67,8 @@ SPARE_MAKE = $(MAKE) --no-print-directory RESULTS=$(SPARE_RESULTS) REPORTS=$(SPA
 SPARE_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report spare-check
 
 # The hand-off views of release 1.2 come from the spare layout.
-.PHONY: views spare-views spare-checks spare-route-check spare-picture spare-check
-views: spare-views
+.PHONY: spare-views spare-checks spare-route-check spare-picture spare-check
+
 spare-views: $(SPARE_RESULTS)/final.gds
 	$(SPARE_MAKE) layout-views
 
