@@ -179,7 +179,25 @@ class Nearest:
         return best, best_name
 
 
-def check(plan, masters, rows, components, pin_nets, members, radius):
+def read_used(path, plan):
+    """Spares that a fix wired in, one a line: kind, name and master first."""
+    used = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) < 3 or words[1] not in plan["cells"] or plan["cells"][words[1]][2] != "spare":
+                raise Unreadable(f"{path}:{number}: no planned spare in '{line.strip()}'")
+            if words[2] != plan["cells"][words[1]][1]:
+                raise Unreadable(f"{path}:{number}: {words[1]} is planned as {plan['cells'][words[1]][1]}")
+            used[words[1]] = words[0]
+    if not used:
+        raise Unreadable(f"{path}: no spare named")
+    return used
+
+
+def check(plan, masters, rows, components, pin_nets, members, radius, used):
     faults = []
     notes = {}
 
@@ -243,9 +261,19 @@ def check(plan, masters, rows, components, pin_nets, members, radius):
             nets = pin_nets.get((cell, pin), [])
             if not nets:
                 faults.append(f"input {cell} {pin} floats (on no net)")
+            elif cell in used:
+                others = [pair for pair in members[nets[0]] if pair != (cell, pin) and pair not in spare_inputs]
+                if not others:
+                    faults.append(f"input {cell} {pin} of a used spare is on net {nets[0]}, which nothing drives")
             elif any(net not in tie_nets for net in nets):
                 faults.append(f"input {cell} {pin} is on net {' '.join(nets)}, not on the tie net of {name}")
         for cell in spares:
+            if cell in used:
+                for pin in pins_of(masters, components[cell][0], "OUTPUT"):
+                    loads = [pair for net in pin_nets.get((cell, pin), []) for pair in members[net] if pair != (cell, pin)]
+                    if not loads:
+                        faults.append(f"output {cell} {pin} of a used spare has no load")
+                continue
             for pin in pins_of(masters, components[cell][0], "OUTPUT"):
                 for net in pin_nets.get((cell, pin), []):
                     loads = [pair for pair in members[net] if pair != (cell, pin)]
@@ -259,13 +287,30 @@ def check(plan, masters, rows, components, pin_nets, members, radius):
     if not complete:
         faults.append("no complete cluster to measure row distances to")
         return faults, notes
-    nearest = Nearest(complete)
+    # A row position whose nearest planned cluster lost spares to a fix is not judged,
+    # since the plan's targets assume whole clusters there. Its distance to the nearest
+    # whole cluster is reported.
+    used_clusters = {plan["cells"][cell][0] for cell in used}
+    whole = {name: place for name, place in complete.items() if name not in used_clusters}
+    if not whole:
+        faults.append("no whole cluster to measure row distances to")
+        return faults, notes
+    nearest = Nearest(whole)
+    nearest_planned = Nearest(complete)
     bins = plan["bins"]
+    skipped = {"general": [0, -1.0, None, None], "control": [0, -1.0, None, None]}
+    notes["skipped"] = skipped
     for x, y in row_samples(rows):
         distance, cluster = nearest.find(x, y)
         kinds = ["general"]
         if any(x_low <= x < x_high and y_low <= y < y_high for x_low, y_low, x_high, y_high in bins):
             kinds.append("control")
+        if used_clusters and nearest_planned.find(x, y)[1] in used_clusters:
+            for kind in kinds:
+                skipped[kind][0] += 1
+                if distance > skipped[kind][1]:
+                    skipped[kind][1:] = [distance, (x, y), cluster]
+            continue
         for kind in kinds:
             if distance > worst[kind][0]:
                 worst[kind] = (distance, (x, y), cluster)
@@ -281,7 +326,7 @@ def check(plan, masters, rows, components, pin_nets, members, radius):
     return faults, notes
 
 
-def summary(plan, components, notes):
+def summary(plan, components, notes, used):
     lines = []
     spares = collections.Counter()
     ties = collections.Counter()
@@ -307,6 +352,29 @@ def summary(plan, components, notes):
     move, cell = notes["largest_move"]
     lines.append(f"largest distance from the planned place: {move:.2f} um ({cell})" if cell
                  else "largest distance from the planned place: no placed cells")
+
+    if used:
+        lines.append(f"used by the fix: {len(used)} spares in {len({plan['cells'][c][0] for c in used})} clusters")
+        for cell in sorted(used):
+            lines.append(f"  {used[cell]:7s} {cell} {components[cell][0] if cell in components else 'missing'}")
+        left = collections.Counter()
+        by_cluster = collections.defaultdict(collections.Counter)
+        for cell, (cluster, master, role) in plan["cells"].items():
+            if role == "spare" and cell not in used and cell in components:
+                left[master] += 1
+                by_cluster[cluster][master] += 1
+        lines.append("spares left by master:")
+        lines += [f"  {count:5d} {master}" for master, count in sorted(left.items())]
+        lines.append(f"  {sum(left.values()):5d} spares left in all")
+        lines.append("spares left in the clusters that the fix used:")
+        for cluster in sorted({plan["cells"][c][0] for c in used}):
+            lines.append(f"  {cluster}: " + ", ".join(f"{count} {master.split('_')[0]}"
+                                                     for master, count in sorted(by_cluster[cluster].items())))
+        for kind in ("general", "control"):
+            count, distance, place, cluster = notes["skipped"][kind]
+            if count:
+                lines.append(f"not judged: {count} {kind} row positions whose nearest planned cluster was used; "
+                             f"the worst lies {distance:.2f} um from whole cluster {cluster} at ({place[0]:.2f}, {place[1]:.2f})")
     return lines
 
 
@@ -316,6 +384,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", help="cell LEFs; default the kit's")
     parser.add_argument("--cluster-radius", type=float, default=6.0, help="um from the planned place")
+    parser.add_argument("--used", help="spares that a fix wired in (kind, name and master a line)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -325,10 +394,11 @@ def main():
         plan = read_plan(args.plan)
         masters = read_lef(lefs)
         rows, components, total, pin_nets, members = read_def(args.def_file, plan["cells"], plan["prefix"] or "\0")
-        faults, notes = check(plan, masters, rows, components, pin_nets, members, args.cluster_radius)
+        used = read_used(args.used, plan) if args.used else {}
+        faults, notes = check(plan, masters, rows, components, pin_nets, members, args.cluster_radius, used)
         lines = [f"plan {args.plan}: {len(plan['clusters'])} clusters, {len(plan['cells'])} cells",
                  f"layout {args.def_file}: {len(rows)} rows, {total} components"]
-        lines += summary(plan, components, notes)
+        lines += summary(plan, components, notes, used)
     except (OSError, UnicodeDecodeError, Unreadable) as error:
         faults, lines = [f"cannot read: {error}"], []
 
