@@ -18,9 +18,11 @@ $(RESULTS)/9_repair_timing.v: $(RESULTS)/9_repair_timing.odb flow/netlist.tcl
 EQUIV_NETLIST ?= $(RESULTS)/final.v
 
 # The checker reads its inputs from a folder below the one it runs in.
-$(EQUIV)/in/netlist.v: $(EQUIV_NETLIST) scripts/netlist_without_ports.py FORCE
+# EQUIV_RENAMES names a file of instances to rename in the copy, old and new on each line.
+EQUIV_RENAMES ?=
+$(EQUIV)/in/netlist.v: $(EQUIV_NETLIST) scripts/netlist_without_ports.py $(EQUIV_RENAMES) FORCE
 	@mkdir -p $(@D)
-	python3 scripts/netlist_without_ports.py $< --remove-port scan_out --out $@
+	python3 scripts/netlist_without_ports.py $< --remove-port scan_out $(if $(EQUIV_RENAMES),--renames $(EQUIV_RENAMES)) --out $@
 
 # reference
 $(EQUIV)/in/ref.v: $(RTL_FILES) tools/equivalence.mk
