@@ -256,18 +256,20 @@ ci:
 	$(MAKE) scan-sim
 	$(MAKE) eco-source
 	signoff run signoff/dml_doa_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1_function -j $(THREADS)
-	$(MAKE) eco-route-check eco-equiv
-	$(MAKE) spare-route-check spare-check spare-equiv
+	$(MAKE) eco2-source
+	signoff run signoff/dml_doa_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/eco2_function -j $(THREADS)
+	$(MAKE) def-check
+	$(MAKE) eco2-route-check eco2-spare-check eco2-equiv
 
-# Sign-off of release 1.2: releases 1.0 and 1.1 rebuilt to their GDS, their final DEFs
-# compared with those that run 20 signed off, the spare cells added, the whole sign-off run of
-# release 1.2, then the project's own checks on its layout. signoff-1.0 and signoff-1.1 sign
-# off the earlier releases. Each check runs even when one before it failed, and the target
-# fails at the end.
+# Sign-off of release 1.3: releases 1.0, 1.1 and 1.2 rebuilt to their GDS, their final DEFs
+# compared with those that run 21 signed off, ECO 2 made on the spares, the whole sign-off run
+# of release 1.3, then the project's own checks on its layout. signoff-1.0, signoff-1.1 and
+# signoff-1.2 sign off the earlier releases. Each check runs even when one before it failed,
+# and the target fails at the end.
 SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report route-usage
 # SIGNOFF_FLAGS=--record has the runs write their figures to runs/signoff.csv after a change that moves them.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1 def-check
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 def-check
 
 # $(call signoff_run,CONFIG): the whole run, whose log must end in SIGNOFF PASS
 define signoff_run
@@ -277,19 +279,28 @@ define signoff_run
 	grep -q 'SIGNOFF PASS' $(BUILD)/signoff_$(1).log || failed="$$failed pass-$(1)"
 endef
 
-# final DEFs of releases 1.0 and 1.1 against run 20's
-def-check: $(RESULTS)/final.def $(ECO_RESULTS)/final.def
-	sha256sum --strict -c runs/20_final_def.sha256
+# Final DEFs of releases 1.0, 1.1 and 1.2 against run 21's. The releases' own route checks
+# and equivalence ran on these very layouts when they were signed off.
+def-check: $(RESULTS)/final.def $(ECO_RESULTS)/final.def $(SPARE_RESULTS)/final.def
+	sha256sum --strict -c runs/21_final_def.sha256
 
 signoff:
 	$(MAKE) gds
 	$(MAKE) eco
+	$(MAKE) spare
 	failed=""; \
 	$(MAKE) def-check || failed="$$failed def-check"; \
-	$(MAKE) spare spare-views || failed="$$failed spare"; \
+	$(MAKE) eco2 eco2-views || failed="$$failed eco2"; \
+	$(call signoff_run,dml_doa_eco2); \
+	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+signoff-1.2:
+	$(MAKE) spare spare-views
+	failed=""; \
 	$(call signoff_run,dml_doa_spare); \
 	$(MAKE) spare-checks || failed="$$failed spare-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-1.2: failed:$$failed"; exit 1; fi
 
 signoff-1.0:
 	$(MAKE) gds layout-views

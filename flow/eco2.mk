@@ -54,7 +54,7 @@ $(ECO2)/cones.v: $(ECO2_SYN)/dml_doa.v $(SPARE_RESULTS)/final.v $(SPARE_RESULTS)
 	python3 scripts/spare_cones.py cut --patched $(ECO2_SYN)/dml_doa.v --layout $(SPARE_RESULTS)/final.v \
 	    --def $(SPARE_RESULTS)/final.def $(ECO2_LIBERTY:%=--liberty %) $(foreach reg,$(ECO2_CHANGED),--register '$(reg)') \
 	    $(foreach reg,$(ECO2_ADDED),--new-register '$(reg)') \
-	    $(foreach reg,$(ECO2_DELTA),--delta '$(reg)') --spare-prefix $(SPARE_PREFIX) --out $@ \
+	    $(foreach reg,$(ECO2_DELTA),--delta '$(reg)') --spare-prefix $(SPARE_PREFIX) --top-layer $(FIX_MAX_LAYER) --out $@ \
 	    > $(ECO2)/cones.log || { cat $(ECO2)/cones.log; exit 1; }
 	cat $(ECO2)/cones.log
 
@@ -73,7 +73,7 @@ $(ECO2)/mapped.v: $(ECO2)/cones.v $(ECO2)/cones.sdc tools/spare_map.tcl
 $(ECO2)/edits.tcl: $(ECO2)/mapped.v $(ECO2)/cones.v $(SPARE_PLAN) scripts/spare_cones.py
 	python3 scripts/spare_cones.py assign --cut $(ECO2)/cones.v --mapped $(ECO2)/mapped.v --layout $(SPARE_RESULTS)/final.v \
 	    --def $(SPARE_RESULTS)/final.def --plan $(SPARE_PLAN) --flop $(FIX_FLOP) --buffer $(FIX_BUFFER) --max-wire $(FIX_MAX_WIRE) --clock-like '$(FIX_CLOCK_LIKE)' \
-	    --prefix $(FIX_PREFIX) --out $@ --report $(ECO2)/spares_used.txt > $(ECO2)/edits.log || { cat $(ECO2)/edits.log; exit 1; }
+	    --prefix $(FIX_PREFIX) --out $@ --report $(ECO2)/spares_used.txt --renames $(ECO2)/renames.txt > $(ECO2)/edits.log || { cat $(ECO2)/edits.log; exit 1; }
 	cat $(ECO2)/edits.log
 
 eco2-map: $(ECO2)/edits.tcl
@@ -89,12 +89,12 @@ $(ECO2_RESULTS)/1_spare_fix.odb: $(SPARE_RESULTS)/final.odb $(ECO2)/edits.tcl fl
 	$(call eco2_stage,spare_fix,$(SPARE_RESULTS)/final.odb,FIX_EDITS=$(ECO2)/edits.tcl)
 eco2-fix: $(ECO2_RESULTS)/1_spare_fix.odb
 
-# Detailed route with the release's script and layers: the global route of the fix has put
-# its nets on M2 to M4, and a lower top layer would reroute every net with wire above it.
+# Detailed route of the fix's nets on the layers of their global route, M2 to M4. The top
+# layer stays the release's, since a lower one would reroute every net with wire above it.
 ECO2_PATHS = RESULTS=$(ECO2_RESULTS) REPORTS=$(ECO2_REPORTS)
 
-$(ECO2_RESULTS)/13_detail_route.odb: $(ECO2_RESULTS)/1_spare_fix.odb flow/detail_route.tcl
-	$(call eco2_stage,detail_route,$<,$(ECO2_PATHS))
+$(ECO2_RESULTS)/13_detail_route.odb: $(ECO2_RESULTS)/1_spare_fix.odb flow/spare_fix_route.tcl
+	$(call eco2_stage,spare_fix_route,$<,$(ECO2_PATHS))
 
 $(ECO2_RESULTS)/final.odb: $(ECO2_RESULTS)/13_detail_route.odb flow/finish.tcl
 	$(call eco2_stage,finish,$<,$(ECO2_PATHS) FILL_CELLS="$(FILL_CELLS)")
@@ -145,6 +145,7 @@ eco2-checks: $(ECO2_RESULTS)/final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "eco2-checks: failed: $$failed"; exit 1; fi
 
-# equivalence of the ECO 2 layout's final netlist with the patched RTL
-eco2-equiv: $(ECO2_RESULTS)/final.v
-	$(ECO2_MAKE) EQUIV=$(ECO2)/equiv equiv
+# Equivalence of the ECO 2 layout's final netlist with the patched RTL. The spare flop that
+# holds GRID_FAULT takes the register's name in the checker's copy, which pairs it.
+eco2-equiv: $(ECO2_RESULTS)/final.v $(ECO2)/edits.tcl
+	$(ECO2_MAKE) EQUIV=$(ECO2)/equiv EQUIV_RENAMES=$(ECO2)/renames.txt equiv

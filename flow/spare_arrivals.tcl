@@ -25,8 +25,9 @@ while {[gets $cut line] >= 0} {
         set time [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
         puts $out "arrival $word $time"
     } else {
-        set register [expr {[$block findInst $what] eq "NULL" ? $::env(FIX_CLOCK_LIKE) : $what}]
-        set pin [get_pins $register/D]
+        # the pin that the cone drives, or a new register's D timed as the one it follows
+        set target [expr {[$block findInst $name] eq "NULL" ? "$::env(FIX_CLOCK_LIKE)/D" : "$name/$pin"}]
+        set pin [get_pins $target]
         set time [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) + [get_property $pin slack_max]}]
         puts $out "required $word $time"
     }

@@ -66,21 +66,39 @@ foreach inst [$block getInsts] {
 }
 
 # A net that lost a pin is routed anew, since its wire still reaches that pin. A net that
-# only gains one keeps its wire, and the router adds the branch, so that its shapes on the
-# upper layers stay as they are.
+# only gains one keeps its wire, which is held apart while the global route runs, since that
+# would remove it; the detailed route then adds the branch, and the net's shapes on the upper
+# layers stay as they are.
+set held {}
 dict for {name net} $lost {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire detach
+        dict set held $name $wire
     }
-    puts "spare fix: net $name lost a pin and is routed anew, [llength [$net getITerms]] pins"
+    puts "spare fix: net $name lost a pin, [llength [$net getITerms]] pins"
 }
 dict for {name net} $touched {
     if {![dict exists $lost $name]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $wire detach
+            dict set held $name $wire
+        }
         puts "spare fix: net $name gains a pin, [llength [$net getITerms]] pins"
     }
 }
 puts "spare fix: [dict size [dict merge $touched $lost]] nets to route"
+set listing [open $::env(FIX_RESULTS)/fix_nets.txt w]
+puts $listing [join [lsort [dict keys [dict merge $touched $lost]]] \n]
+close $listing
 global_route -end_incremental -congestion_report_file $::env(FIX_REPORTS)/congestion.rpt
+dict for {name wire} $held {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { error "spare fix: net $name was given a wire" }
+    $wire attach $net
+}
+puts "spare fix: [dict size $held] wires kept"
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of a flat gate netlist without some output ports and without unconnected cells."""
+"""Copy of a flat gate netlist without some output ports and without unconnected cells,
+and with some instances renamed."""
 import argparse
 import re
 import sys
@@ -9,6 +10,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--remove-port", action="append", default=[], metavar="NAME")
+    parser.add_argument("--renames", help="file of instance names, old and new on each line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -36,9 +38,25 @@ def main():
     # Tap and fill cells have no pins, so nothing reads them.
     body, dropped = re.subn(r"^\s*[A-Za-z_][\w$]*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\)\s*;\n", "", body, flags=re.M)
 
+    # A spare that a fix turned into a register takes that register's name, so that the
+    # register can be paired by name.
+    renamed = 0
+    if args.renames:
+        for line in open(args.renames):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            old, new = words
+            pattern = re.compile(r"^(\s*[A-Za-z_][\w$]*\s+)" + re.escape(old) + r"(\s*\()", re.M)
+            body, count = pattern.subn(lambda m: m.group(1) + "\\" + new + " " + m.group(2).lstrip(), body)
+            if count != 1:
+                sys.exit("netlist_without_ports: instance %s found %d times" % (old, count))
+            renamed += 1
+
     with open(args.out, "w") as handle:
         handle.write(header + body)
-    print("netlist_without_ports: %d ports removed, %d unconnected cells dropped" % (len(args.remove_port), dropped))
+    print("netlist_without_ports: %d ports removed, %d unconnected cells dropped, %d instances renamed"
+          % (len(args.remove_port), dropped, renamed))
 
 
 if __name__ == "__main__":

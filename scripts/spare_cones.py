@@ -81,6 +81,20 @@ def read_positions(def_path):
     return positions
 
 
+def read_net_layers(def_path):
+    """The metal layers of each routed net of a DEF."""
+    layers = {}
+    with open(def_path) as handle:
+        text = handle.read()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        sys.exit(f"spare_cones: no NETS section in {def_path}")
+    for match in re.finditer(r"\n\s*-\s+(\S+)(.*?);", text[start:end], re.S):
+        layers[match.group(1).replace("\\", "")] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", match.group(2)))
+    return layers
+
+
 def leaf_of(netlist, net):
     """The register pin or port behind a net, or None for a gate's net."""
     if net in netlist.driver:
@@ -285,6 +299,14 @@ def cut(args):
         x, y = positions.get(layout.driver[net][0], (1e9, 1e9))
         return math.hypot(x - place[0], y - place[1])
 
+    # A net that gains a pin is routed anew, so of nets alike one without wire above the
+    # fix's top layer is taken, to leave the upper layers as they are.
+    net_layers = read_net_layers(args.defs)
+    allowed = {f"M{index}" for index in range(1, int(args.top_layer[1:]) + 1)}
+
+    def choice(nets, place):
+        return min(sorted(nets), key=lambda n: (not net_layers.get(n, set()) <= allowed, distance(n, place)))
+
     def find(net, place):
         """A layout net with the same function, or its complement, and whether it is the complement."""
         support = patched_cone.support(net)
@@ -304,9 +326,9 @@ def cut(args):
         same = [n for n, v in found.items() if v == value and n in layout.driver]
         other = [n for n, v in found.items() if v == (~value & mask) and n in layout.driver]
         if same:
-            return ("net", min(sorted(same), key=lambda n: distance(n, place)), False, exact)
+            return ("net", choice(same, place), False, exact)
         if other:
-            return ("net", min(sorted(other), key=lambda n: distance(n, place)), True, exact)
+            return ("net", choice(other, place), True, exact)
         return None
 
     # the cut cones
@@ -419,34 +441,51 @@ def cut(args):
         patched_cone.fix(fixed)
         term = walk(d_net, place)
         patched_cone.fix({})
-        old_word = input_word("net", old_net, "", "exact" if exact else "random")
         new_word = input_word("register", name, pin, "")
         # the flops give QN, so the new register's output is its complement
         state = f"~{new_word}" if pin == "QN" else new_word
         word = f"n_{len(gates)}"
-        if rising:
-            gates.append((word, f"{old_word} | ({state} & {term})", "delta"))
+
+        # Where an inverter drives the old next state, the term goes in ahead of it, so that
+        # the inverter's wire to the register stays as it is.
+        driver, driver_pin = layout.driver[old_net]
+        driver_master, driver_pins = layout.cells[driver]
+        through = args.through_inverter and functions.get(driver_master, {}).get(driver_pin) == "!A"
+        if through:
+            old_word = input_word("net", driver_pins["A"], "", "exact" if exact else "random")
+            if rising:
+                gates.append((word, f"{old_word} & ~({state} & {term})", "delta"))
+            else:
+                gates.append((word, f"{old_word} | ({state} & ~({term}))", "delta"))
+            target = (driver, "A")
         else:
-            gates.append((word, f"{old_word} & (~({state}) | {term})", "delta"))
+            old_word = input_word("net", old_net, "", "exact" if exact else "random")
+            if rising:
+                gates.append((word, f"{old_word} | ({state} & {term})", "delta"))
+            else:
+                gates.append((word, f"{old_word} & (~({state}) | {term})", "delta"))
+            target = (register, "D")
         print(f"spare_cones: {register} takes its old next state {old_net} "
-              f"{'or' if rising else 'and'} a term of {name}; {len(fixed) - 1} nets of the cone held")
-        return word
+              f"{'or' if rising else 'and'} a term of {name}; {len(fixed) - 1} nets of the cone held"
+              + (f"; the term enters ahead of inverter {driver}" if through else ""))
+        return word, target
 
     for register in registers:
         d_net = patched.cells[register][1]["D"]
         place = target.get(register, centre)
         patched_cone.fix({})
         if register in args.delta:
-            outputs.append((register, delta(register, d_net, place)))
+            word, connection = delta(register, d_net, place)
         else:
-            outputs.append((register, walk(d_net, place)))
+            word, connection = walk(d_net, place), (register, "D")
+        outputs.append((register, word, connection))
 
     with open(args.out, "w") as handle:
         handle.write(f"// Cut cones of the change, written by scripts/spare_cones.py from {args.patched}\n")
         for word, (kind, name, pin, note) in inputs.items():
             handle.write(f"// input {word} {kind} {name} {pin or note}\n")
-        for register, word in outputs:
-            handle.write(f"// output d_{registers.index(register)} {register}\n")
+        for register, word, (inst, pin) in outputs:
+            handle.write(f"// output d_{registers.index(register)} {register} {inst} {pin}\n")
         ports = [f"input wire {word}" for word in inputs] + \
                 [f"output wire d_{index}" for index in range(len(registers))]
         handle.write("module spare_cones (\n  " + ",\n  ".join(ports) + "\n);\n")
@@ -454,7 +493,7 @@ def cut(args):
             handle.write(f"  wire {word};\n")
         for word, expression, master in gates:
             handle.write(f"  assign {word} = {expression};  // {master}\n")
-        for register, word in outputs:
+        for register, word, _target in outputs:
             handle.write(f"  assign d_{registers.index(register)} = {word};\n")
         handle.write("endmodule\n")
 
@@ -474,7 +513,7 @@ def read_cut(path):
             if line.startswith("// input"):
                 inputs[words[2]] = (words[3], words[4], words[5] if len(words) > 5 else "")
             elif line.startswith("// output"):
-                outputs[words[2]] = words[3]
+                outputs[words[2]] = (words[3], words[4], words[5])
     if not outputs:
         sys.exit(f"spare_cones: {path} names no output")
     return inputs, outputs
@@ -511,9 +550,9 @@ def assign(args):
             if name not in layout.driver:
                 sys.exit(f"spare_cones: net {name} has no driver in the layout")
             fixed[word] = positions[layout.driver[name][0]]
-    for word, register in outputs.items():
-        if register in positions:
-            fixed[word] = positions[register]
+    for word, (register, inst, _pin) in outputs.items():
+        if inst in positions:
+            fixed[word] = positions[inst]
     known = list(fixed.values())
     centre = (sum(p[0] for p in known) / len(known), sum(p[1] for p in known) / len(known))
 
@@ -524,7 +563,7 @@ def assign(args):
     for word, (kind, name, pin) in inputs.items():
         if kind != "register":
             continue
-        out_word = [w for w, r in outputs.items() if r == name]
+        out_word = [w for w, (r, _i, _p) in outputs.items() if r == name]
         if not out_word:
             sys.exit(f"spare_cones: new register {name} has no next state")
         candidates = [n for n, m in free.items() if m == args.flop and n not in used
@@ -545,8 +584,8 @@ def assign(args):
     at_register = {}
     for name, (master, pins) in mapped.cells.items():
         for pin, net in pins.items():
-            if is_output(master, pin) and net in outputs and outputs[net] in positions:
-                at_register[name] = positions[outputs[net]]
+            if is_output(master, pin) and net in outputs and outputs[net][1] in positions:
+                at_register[name] = positions[outputs[net][1]]
     place.update(at_register)
     for _ in range(50):
         for name, (master, pins) in mapped.cells.items():
@@ -659,15 +698,19 @@ def assign(args):
         edits.append(["drive", flop, pin, net_of(q_word)])
         connect(flop, "D", d_word, positions[flop])
         edits.append(["connect", flop, "CLK", leaf])
-    for word, register in sorted(outputs.items()):
-        if register in layout.cells:
-            connect(register, "D", word, positions[register])
+    for word, (register, inst, pin) in sorted(outputs.items()):
+        if inst in layout.cells:
+            connect(inst, pin, word, positions[inst])
     with open(args.out, "w") as handle:
         for edit in edits:
             handle.write(" ".join("{" + word + "}" for word in edit) + "\n")
     with open(args.report, "w") as handle:
         handle.write(f"# spares used, written by scripts/spare_cones.py from {args.mapped}\n")
         handle.write("\n".join(report) + "\n")
+    with open(args.renames, "w") as handle:
+        handle.write(f"# spare flops and the registers they became, written by scripts/spare_cones.py\n")
+        for register, (flop, _q, _d, _pin) in flop_words.items():
+            handle.write(f"{flop} {register}\n")
     print(f"spare_cones: {len(gates)} gates and {len(flop_words)} flops on spares, {len(edits)} connections")
     for line in report:
         print("spare_cones: " + line)
@@ -708,6 +751,9 @@ def main():
     step.add_argument("--delta", action="append", default=[],
                       help="a changed register whose new next state is written as its old one and a term")
     step.add_argument("--spare-prefix", default="spare_")
+    step.add_argument("--top-layer", default="M4", help="highest layer that the fix routes on")
+    step.add_argument("--through-inverter", action="store_true",
+                      help="a delta term enters ahead of an inverter that drives the old next state")
     step.add_argument("--out", required=True)
     step = commands.add_parser("assign", help="give each mapped gate a spare and write the edits")
     step.add_argument("--cut", required=True, help="the cut cones that 'cut' wrote")
@@ -723,6 +769,7 @@ def main():
                       help="longest wire, in um, that a gate drives to a changed register before a buffer")
     step.add_argument("--out", required=True, help="edit list, one Tcl list a line")
     step.add_argument("--report", required=True, help="the spares used, one a line")
+    step.add_argument("--renames", required=True, help="spare flops and the registers they became")
     step = commands.add_parser("constraints", help="write the cut cones' times as constraints for mapping")
     step.add_argument("--cut", required=True)
     step.add_argument("--times", required=True, help="arrivals and required times from the layout")
