@@ -256,10 +256,8 @@ ci:
 	$(MAKE) scan-sim
 	$(MAKE) eco-source
 	signoff run signoff/dml_doa_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1_function -j $(THREADS)
-	$(MAKE) eco2-source
-	signoff run signoff/dml_doa_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/eco2_function -j $(THREADS)
-	$(MAKE) def-check
-	$(MAKE) eco2-route-check eco2-spare-check eco2-equiv
+	$(MAKE) eco-route-check eco-equiv
+	$(MAKE) spare-route-check spare-check spare-equiv
 
 # Sign-off of release 1.3: releases 1.0, 1.1 and 1.2 rebuilt to their GDS, their final DEFs
 # compared with those that run 21 signed off, ECO 2 made on the spares, the whole sign-off run

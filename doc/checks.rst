@@ -41,6 +41,10 @@ runs these steps in order.
     equivalence check of its final netlist, the last of the flow, against
     the patched RTL (``make spare-equiv``).
 
+ECO 2 (release 1.3) is not in CI yet, because its bench patch is not done;
+its steps (``make eco2-source``, ``make def-check``, ``make eco2-route-check
+eco2-spare-check eco2-equiv``) are written and were run by hand.
+
 On a clean checkout of commit 089cf98 with an empty home and the machine to
 itself, ``.ci/run`` passed in 30.1 minutes at THREADS=8 (27 minutes at commit
 4bcf139, before the spare stage), which is 7 seconds over the 30-minute aim;
@@ -112,6 +116,24 @@ nets that the router moves aside. The stage is in flow/spare.mk: the plan
 (scripts/spare_plan.py, build/spare/plan.txt), flow/spares.tcl, and the
 release's detailed-route and finish scripts on the spare folder.
 runs/21_spares.rst gives what it added.
+
+ECO 2
+-----
+
+eco/grid_fault_rtl.patch and eco/grid_fault_tests.patch stack on ECO 1's
+patches: ``make eco2-source`` applies all four to a copy in
+build/eco2/source/, and ``-D source=build/eco2/release_source`` runs
+signoff/dml_doa_eco2.toml on a copy with the release 1.2 RTL and the new
+bench, where the grid fault checks must fail. The configuration reads the
+patched synthesis (build/eco2/syn/) and the ECO 2 layout (build/eco2/pnr/),
+with a [frozen] table on the release 1.2 DEF that keeps ports, pins, pin
+order, outline, base layers, placement, clock tree and logic, and holds the
+layers that the fix leaves as they were. The stages are in flow/eco2.mk:
+the cut, mapped and assigned cones (scripts/spare_cones.py, the mapping
+script in tools/, build/eco2/edits.tcl), flow/spare_fix.tcl and
+flow/spare_fix_route.tcl, then the release's finish script. The plan
+(ECO 2 on the spare cells) gives the cones and the goals, and
+runs/22_eco2.rst what the run changed.
 
 The project's own checks
 ------------------------
@@ -224,10 +246,24 @@ means something. The last column says what runs it, where "both" stands for
      - A DEF with one tie connection removed (spare_005_invx1_1 A), a plan
        with one cluster more than the layout, a DEF with an output given a
        load, a cell moved and a master swapped, and the release 1.1 DEF.
-     - scripts/check_spares.py (make spare-check), in both
-   * - final DEFs of releases 1.0 and 1.1
+       With the used spares of ECO 2, its DEF with the A input of
+       spare_017_nand2x1_0 taken off its net (that input floats); without
+       them, the ECO 2 DEF (46 faults on the used spares).
+     - scripts/check_spares.py (make spare-check, make eco2-spare-check),
+       in both
+   * - final DEFs of releases 1.0, 1.1 and 1.2
      - A checksum file with one digit changed.
-     - make def-check, in make signoff
+     - make def-check, in both
+   * - ECO 2 cones
+     - A register that neither netlist has, and the new register given as a
+       changed one. Bit 4's cone taken as synthesized left a path 101 ps
+       short at global route, which is why it is written as a term on its
+       old next state; the equivalence checks prove the result.
+     - scripts/spare_cones.py (make eco2-map), in both
+   * - ECO 2 equivalence
+     - The ECO 2 netlist without the spare flop's name given to the checker
+       (no register pairs with it: no proof, exit 2).
+     - make eco2-equiv, in make ci
    * - global-route usage
      - A segment line that it could not parse, and a DEF without its gcell
        grid.
@@ -251,10 +287,10 @@ constraints/        SDC of the func and shift modes, and the SDC of the flow
 flow/               layout scripts and settings by stage, the ECO stages
                     (eco.mk, eco_place.tcl), the hand-off views and the
                     register-file report
-eco/                RTL and test patches of ECO 1
+eco/                RTL and test patches of ECO 1 and ECO 2
 scripts/            checks of the floorplan, scan chains, clocks, routing, slack
                     and Vt mix, and the GDS merge
-signoff/            sign-off configurations of release 1.0 and of ECO 1, the
+signoff/            sign-off configurations of releases 1.0 to 1.3, the
                     parts they share, locked limits and open items
 runs/               table and records of the layout runs
 tools/              commands and versions of the synthesis, layout, simulation

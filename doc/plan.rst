@@ -463,3 +463,128 @@ tie wiring          556 um       89 nets, 0.06% of the design's wire
 ``make spare-plan`` writes the plan (build/spare/plan.txt) from the release
 1.1 DEF and the settings in flow/config.mk, and ``make spare-check`` holds the
 final layout to it.
+
+ECO 2 on the spare cells
+------------------------
+
+Release 1.3 adds GRID_FAULT and the clearing of RUN by a load's framing
+fault (Interface of dml_doa, section Grid faults) to the routed layout of
+release 1.2, whose base layers count as made. The change is therefore made in
+wires and vias alone, on the spare cells. The patch stacks on ECO 1's
+(eco/grid_fault_rtl.patch), and its synthesis with the release's script
+gives three registers whose next state changes: CTRL.RUN's register
+(``u_csr.run_q``), bit 4 of the clk domain's read data (``u_csr.rdata_q[4]``)
+and the new ``u_csr.grid_fault_q``.
+
+Cones
+~~~~~
+
+``make eco2-map`` derives the gates from the two netlists. Each changed cone
+of the patched synthesis is simulated together with the release 1.2 layout
+from the same register and port values, and is cut at every net whose
+function the layout already computes (scripts/spare_cones.py). A net with up
+to 16 registers and ports behind it is compared on every input pattern; a
+larger one on 4,608 patterns with ones and zeros drawn at several densities,
+which the equivalence check then proves. Where several nets of the layout
+compute the function, the nearest one with no wire above M4 is taken,
+because a net that gains a pin is routed again. What is left of each cone is
+mapped by the synthesis tool onto the spare types alone, every other cell
+being dont_use, with each cut net's arrival in the layout as its input delay.
+
+The cuts found that the layout already holds all that the change reads:
+the load start (the steering loader's arm, a net beside csr), the inverse
+of LOAD_ERRORS' event (error_q's QN and an inverter that ECO 1 added), the
+CTRL write decode, the STATUS read select and the synchronized reset. No
+wire from the loader is needed.
+
+Bit 4 of the read data cannot take the patched synthesis' cone as it is: that
+cone joins GRID_FAULT deep inside the read multiplexer, six spare gates ahead
+of a register 140 um away, and missed setup by 101 ps at global route. The
+cone is instead written as the old next state OR a term, since setting
+GRID_FAULT only ever sets the bit: the term is GRID_FAULT AND the STATUS
+select AND NOT reset, which the script finds by holding every net of the
+cone that matters only where the old next state is one (26 nets). One AO21
+beside the register then joins the term to the old next state, whose path
+keeps its own drivers. CTRL.RUN and GRID_FAULT take their cones as
+synthesized.
+
+================ ===== ====================================================
+type             count use
+================ ===== ====================================================
+AO21x1           3     two in RUN's next state; one joins the read data term
+                       to bit 4's old next state, beside the register
+AOI21x1          1     GRID_FAULT's next state: set or held, and cleared
+INVx1            3     WDATA bit 0 for RUN, the STATUS select, the fault
+NAND2x1          1     GRID_FAULT's clear by a load start or reset
+NOR2x1           2     the CTRL write decode for RUN, GRID_FAULT with reset
+                       for the read data term
+OA21x2           1     RUN held unless a fault comes with no CTRL write
+BUFx2            4     three on the term's two inputs, 140 um from csr to
+                       bit 4, and one on WDATA bit 0's way to RUN's cone
+SDFHx1           1     GRID_FAULT, from control cluster spare_014 beside csr
+================ ===== ====================================================
+
+Each gate takes the nearest free spare of its type to the mean place of what
+it connects to, and the gate that drives a changed register sits at that
+register. A new net driven by a spare over more than 40 um gets a spare
+buffer every 40 um. ``build/eco2/spares_used.txt`` lists the 16 spares, from
+clusters spare_003, 006, 009, 011, 014, 016, 017, 020 and 050, and
+runs/22_eco2.rst gives the gate-to-spare table of the run.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+GRID_FAULT is clocked by the ungated clk, as CTRL.RUN's register is, so its
+flop's clock pin joins the nearest leaf of the control subtree that clocks
+flops alone (clknet_leaf_30_clk_control_17728, 5.5 um away, 17 flops). A leaf
+that also drives a clock gate is passed over, because a change of its wire
+reaches the gate's whole subtree: on the first choice of leaf a gate's output
+moved by 46 ps at global route.
+
+The flop keeps SE and SI on its cluster's tie net and stays off the chains,
+so no chain changes length or order and the scan checks stay as they were.
+The cost is one register in 18,290 that scan cannot set or observe: a
+stuck-at fault on GRID_FAULT's flop, its set and clear gates or the term
+into bit 4 is not covered by the scan patterns, which the bench covers
+instead. The floorplan and scan check and the scan shift simulation leave
+cells named spare\_ out of the chains and count them, the used flop among
+them.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The stage (flow/spare_fix.tcl) routes the new and changed nets globally on
+M2 to M4. A net that only gains a pin keeps its wire, which is held apart
+while the global route runs and attached again after it, so that the
+detailed route adds the branch. The detailed route (flow/spare_fix_route.tcl)
+routes the changed nets first and without timing, so that they keep to the
+layers of their global route. Its top layer stays M7, since a lower one makes
+the router take up every net with wire above it (16,519 nets).
+
+A change above M4 is left only where the router must meet an existing wire
+there. Bit 4's old next state comes down from M5 to its register, and its new
+driver, the AO21 beside that register, moves that net's via from M5 to M4
+7.3 um along, which also drops one min-area patch of the net on M6. One
+neighbour is moved aside by a short jog through M5. The fix therefore changes
+M1 (via pads only), V1 to V4, M2 to M5 and M6 (one patch removed), ten masks,
+and holds V5, V6, M7 and everything above in the [frozen] layers item. M1
+cannot be held, because every pin of the kit's cells is on M1 and each new
+or removed connection adds or removes a via's M1 pad.
+
+Goals
+~~~~~
+
+The goals of signoff/dml_doa_eco2.toml follow from the edit list.
+
+================= ====== ==================================================
+figure            goal   reason
+================= ====== ==================================================
+cells_added       0      a metal-only change adds no cell
+cells_removed     0      nor removes one; the unused spares stay tied
+cells_resized     0      nor sizes one
+cells_moved       0      nor moves one
+nets_rerouted     <= 76  the 38 nets whose pins change (16 new ones, 9 tie
+                         nets and 2 old next states that lose a pin, 11 nets
+                         that gain one), and one net moved aside for each,
+                         above release 1.2's 0.88
+================= ====== ==================================================

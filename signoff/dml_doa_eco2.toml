@@ -21,7 +21,11 @@ gds = "$layout/final.gds"
 [frozen]
 start = "build/spare/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree", "logic"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+# Held: every layer that the fix leaves as it was. M1 changes by the pads of the vias onto the
+# reconnected pins, all of which are on M1. V4 and M5 change where the router moves the via
+# down to bit 4 of the read data to meet its new driver, and at one neighbour that it moves
+# aside; M6 loses one min-area patch of that net (runs/22_eco2.rst).
+layers = ["V5", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_014_sdfhx1_0", "u_csr.run_q$_DFFE_PP_", "u_csr.rdata_q[4]$_DFF_P_"]
 reason = "ECO 2 is a functional change made in metal on the spare cells of release 1.2, whose base layers count as made"
 
