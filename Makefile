@@ -250,18 +250,19 @@ ci:
 	$(MAKE) report
 	python3 scripts/placed_slack.py $(REPORTS)/placed_slack.txt --pending signoff/pending
 	$(MAKE) route-check vt-check
-	$(MAKE) equiv
 	$(MAKE) xcheck
 	$(MAKE) lanes-check
 	$(MAKE) scan-sim
 	$(MAKE) eco-source
 	signoff run signoff/dml_doa_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1_function -j $(THREADS)
-	$(MAKE) eco-route-check eco-equiv
-	$(MAKE) spare-route-check spare-check spare-equiv
+	$(MAKE) eco2-source
+	signoff run signoff/dml_doa_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/eco2_function -j $(THREADS)
+	$(MAKE) def-check
+	$(MAKE) eco2-route-check eco2-spare-check eco2-equiv
 
 # Sign-off of release 1.3: releases 1.0, 1.1 and 1.2 rebuilt to their GDS, their final DEFs
 # compared with those that run 21 signed off, ECO 2 made on the spares, the whole sign-off run
-# of release 1.3, then the project's own checks on its layout. signoff-1.0, signoff-1.1 and
+# of release 1.3, then the project's own checks on its layout and its equivalence. signoff-1.0, signoff-1.1 and
 # signoff-1.2 sign off the earlier releases. Each check runs even when one before it failed,
 # and the target fails at the end.
 SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report route-usage
@@ -291,6 +292,7 @@ signoff:
 	$(MAKE) eco2 eco2-views || failed="$$failed eco2"; \
 	$(call signoff_run,dml_doa_eco2); \
 	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
+	$(MAKE) eco2-equiv || failed="$$failed eco2-equiv"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-1.2:

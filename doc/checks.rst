@@ -26,61 +26,64 @@ runs these steps in order.
    SS and FF on extracted parasitics and fails on overflow, a router
    violation or negative slack that signoff/pending does not list.
 7. The Vt mix of the final netlist.
-8. The equivalence check of the final netlist against the RTL.
-9. The four-state reset check on the RTL and the synthesized netlist, and
+8. The four-state reset check on the RTL and the synthesized netlist, and
    the LANES elaboration check.
-10. The scan shift simulation on the final netlist.
-11. ECO 1: the patched copy of the sources (``make eco-source``),
-    ``signoff run signoff/dml_doa_eco1.toml --only lock,design,bench``, the
-    ECO on the routed release database through detailed routing, fillers and
-    its route check (``make eco-route-check``), and the equivalence check of
-    its final netlist against the patched RTL (``make eco-equiv``).
-12. Release 1.2: the spare cells on the ECO database through detailed
-    routing and fillers, the route check on that layout (``make
-    spare-route-check``), the spare check (``make spare-check``), and the
-    equivalence check of its final netlist, the last of the flow, against
-    the patched RTL (``make spare-equiv``).
+9. The scan shift simulation on the final netlist.
+10. ECO 1: the patched copy of the sources (``make eco-source``) and
+    ``signoff run signoff/dml_doa_eco1.toml --only lock,design,bench``.
+11. ECO 2: the patched copy of the sources (``make eco2-source``) and
+    ``signoff run signoff/dml_doa_eco2.toml --only lock,design,bench``.
+12. The final DEFs of releases 1.0, 1.1 and 1.2, rebuilt by ECO 1 and the
+    spare stage on the release database, compared with the checksums of the
+    DEFs that run 21 signed off (``make def-check``).
+13. ECO 2 on the spare database through detailed routing and fillers, the
+    route check on that layout (``make eco2-route-check``), the spare check
+    with the used spares (``make eco2-spare-check``), and the equivalence
+    check of its final netlist, the last of the flow, against the patched
+    RTL (``make eco2-equiv``).
 
-ECO 2 (release 1.3) is not in CI yet, because its bench patch is not done;
-its steps (``make eco2-source``, ``make def-check``, ``make eco2-route-check
-eco2-spare-check eco2-equiv``) are written and were run by hand.
-
-On a clean checkout of commit 089cf98 with an empty home and the machine to
-itself, ``.ci/run`` passed in 30.1 minutes at THREADS=8 (27 minutes at commit
-4bcf139, before the spare stage), which is 7 seconds over the 30-minute aim;
-it took 45 minutes while run 21's sign-off shared the machine. The release
-1.2 steps add about 3 minutes. Leaving out the route check and equivalence
-check of ECO 1's own layout, which the spare stage reads and whose DEF the
-sign-off run's frozen check compares with, would bring back about 2.5
-minutes.
+The DEF check stands for the checks that CI ran on the earlier releases'
+layouts before: the equivalence check of release 1.0's final netlist, the
+route check and equivalence check of ECO 1's layout, and the route check,
+spare check and equivalence check of the release 1.2 layout. A DEF that
+equals a signed-off one byte for byte has the same cells, connections and
+wires, so it has the netlist, routing and timing that those checks and the
+sign-off runs of runs 20 and 21 passed on. The DEFs repeat across builds:
+run 21 rebuilt the release 1.0 and 1.1 DEFs from a clean checkout with run
+20's checksums, and run 22 rebuilt all three with run 21's (both at
+THREADS=8, which the check assumes). The route check of release 1.0 stays,
+because its reports are built anyway for the placed slack.
 
 ``make signoff`` runs outside CI. It builds release 1.0 through every stage
-to the GDS, runs ECO 1 on that database to the GDS of release 1.1, and
-checks that both final DEFs equal those that run 20 signed off (``make
-def-check``, against runs/20_final_def.sha256). It then adds the spare cells
-of release 1.2, writes its views, runs the whole sign-off command on
-signoff/dml_doa_spare.toml, and runs the project's own checks on the release
-1.2 layout (``make spare-checks``): the scan shift simulation, the four-state
-reset check, the floorplan and scan check (with ``--routed``, and the spare
-flops left out of the chains by name), the Vt mix, clock insertion delay and
-skew, the routed timing, the hold buffers by class and the spare check; the
-register-file report comes with the views. Every step runs even when one
-before it failed, and the target fails at the end if any of them failed or
-the sign-off run did not pass. ``make signoff-1.0`` and ``make signoff-1.1``
+to the GDS, runs ECO 1 on that database to the GDS of release 1.1, adds the
+spare cells of release 1.2, and checks that the three final DEFs equal those
+that run 21 signed off (``make def-check``, against runs/21_final_def.sha256).
+It then makes ECO 2 on the spare cells, writes its views, runs the whole
+sign-off command on signoff/dml_doa_eco2.toml, and runs the project's own
+checks on the release 1.3 layout (``make eco2-checks``): the scan shift
+simulation, the four-state reset check, the floorplan and scan check (with
+``--routed``, and the spare flops left out of the chains by name), the Vt
+mix, clock insertion delay and skew, the routed timing, the hold buffers by
+class and the spare check with the used spares, and last the equivalence
+check of the ECO 2 netlist (``make eco2-equiv``). The register-file report
+comes with the views. Every step runs even when one before it failed, and
+the target fails at the end if any of them failed or the sign-off run did
+not pass. ``make signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2``
 sign off the earlier releases in the same way (release 1.0 with the
 global-route usage of each pair tile as well, which needs the segments of a
 full global route).
 
-``make views`` writes the hand-off views of release 1.2 from the spare
-database into build/spare/views/ (the GDS is build/spare/pnr/final.gds): the
-LEF abstract, the Liberty models at SS and at FF, each written with that
-corner alone and compared with flat timing at ports of each interface, the
-final netlist, the SPEF of each corner, the SDC of each mode, the worst slack
-at each interface and the register-file report. ``make eco-views`` and
-``make layout-views`` write the same views of releases 1.1 and 1.0 into
+``make views`` writes the hand-off views of release 1.3 from the ECO 2
+database into build/eco2/views/ (the GDS is build/eco2/pnr/final.gds): the
+LEF abstract, the Liberty models at SS and at FF, each written in a session
+of its own with that corner alone and compared with flat timing at ports of
+each interface, the final netlist, the SPEF of each corner, the SDC of each
+mode, the worst slack at each interface and the register-file report.
+``make spare-views``, ``make eco-views`` and ``make layout-views`` write the
+same views of releases 1.2, 1.1 and 1.0 into build/spare/views/,
 build/eco/views/ and build/views/. ``make picture`` draws the layout of
-release 1.0 and ``make spare-picture`` that of release 1.2 with its spare
-clusters. The tools behind each step are listed in the tools document (Tools,
+release 1.0, ``make spare-picture`` that of release 1.2 with its spare
+clusters, and ``make eco2-picture`` that of release 1.3. The tools behind each step are listed in the tools document (Tools,
 section Versions and steps).
 
 ECO 1

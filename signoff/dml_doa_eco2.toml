@@ -24,7 +24,7 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "cl
 # Held: every layer that the fix leaves as it was. M1 changes by the pads of the vias onto the
 # reconnected pins, all of which are on M1. V4 and M5 change where the router moves the via
 # down to bit 4 of the read data to meet its new driver, and at one neighbour that it moves
-# aside; M6 loses one min-area patch of that net (runs/22_eco2.rst).
+# aside; M6 loses one min-area patch of that net (run 22).
 layers = ["V5", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_014_sdfhx1_0", "u_csr.run_q$_DFFE_PP_", "u_csr.rdata_q[4]$_DFF_P_"]
 reason = "ECO 2 is a functional change made in metal on the spare cells of release 1.2, whose base layers count as made"
@@ -53,3 +53,34 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 76
+
+# Deliberate faults of the new logic, each a change to the RTL patch that the bench must catch
+[[fault]]
+patch = "tests/faults/grid_fault_never_set.patch"
+build = "make eco2-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grid_fault_run_kept.patch"
+build = "make eco2-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grid_fault_start_kept.patch"
+build = "make eco2-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grid_fault_beats_start.patch"
+build = "make eco2-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grid_fault_beats_write.patch"
+build = "make eco2-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grid_fault_reset_kept.patch"
+build = "make eco2-source"
+fails = "bench"
