@@ -318,6 +318,14 @@ signoff-1.1:
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff-1.1: failed:$$failed"; exit 1; fi
 
+# Load of one clock leaf net (LEAF_NET) at SS and FF, for a fix that adds a sink to it
+.PHONY: leaf-report
+leaf-report: $(RESULTS)/final.odb flow/report_leaf.tcl $(VIEWS_SPEF)
+	@test -n "$(LEAF_NET)" || { echo "leaf-report: LEAF_NET is not set"; exit 1; }
+	$(call layout_stage,report_leaf,$(RESULTS)/final.odb,$(POST_CTS) $(FINAL_SPEF) LEAF_NET=$(LEAF_NET))
+	grep -v '^\[INFO' $(LOGS)/report_leaf.log > $(REPORTS)/leaf_$(LEAF_NET).txt
+	grep 'report_leaf\|capacitance\|loads' $(REPORTS)/leaf_$(LEAF_NET).txt
+
 # Hold buffers of the routed layout by the path that each repairs, and where they were added
 HOLD_DIR ?= $(REPORTS)/hold
 HOLD_PREFIX ?= hold

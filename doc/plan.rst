@@ -536,7 +536,7 @@ Clock and scan
 
 GRID_FAULT is clocked by the ungated clk, as CTRL.RUN's register is, so its
 flop's clock pin joins the nearest leaf of the control subtree that clocks
-flops alone (clknet_leaf_30_clk_control_17728, 5.5 um away, 17 flops). A leaf
+flops alone (clknet_leaf_30_clk_control_17728, 5.5 um away, which clocks 16 flops). A leaf
 that also drives a clock gate is passed over, because a change of its wire
 reaches the gate's whole subtree: on the first choice of leaf a gate's output
 moved by 46 ps at global route.

@@ -149,3 +149,10 @@ eco2-checks: $(ECO2_RESULTS)/final.gds
 # holds GRID_FAULT takes the register's name in the checker's copy, which pairs it.
 eco2-equiv: $(ECO2_RESULTS)/final.v $(ECO2)/edits.tcl
 	$(ECO2_MAKE) EQUIV=$(ECO2)/equiv EQUIV_RENAMES=$(ECO2)/renames.txt equiv
+
+# the clock leaf that the GRID_FAULT flop joins, before and after the fix
+ECO2_LEAF = $(shell awk '$$1 == "flop" {print $$7}' $(ECO2)/spares_used.txt)
+.PHONY: eco2-leaf-report
+eco2-leaf-report: $(ECO2)/edits.tcl $(ECO2_RESULTS)/final.odb
+	$(SPARE_MAKE) LEAF_NET=$(ECO2_LEAF) leaf-report
+	$(ECO2_MAKE) LEAF_NET=$(ECO2_LEAF) leaf-report
