@@ -185,10 +185,13 @@ final-report: $(REPORTS)/final_tns.txt
 $(REPORTS)/final_tns.txt: $(RESULTS)/final.odb flow/report_final.tcl $(VIEWS_SPEF)
 	$(call layout_stage,report_final,$(RESULTS)/final.odb,$(POST_CTS) $(FINAL_SPEF))
 
-# ROUTE_LOG names the log of the stage that ran the last global route.
+# ROUTE_LOG and DETAIL_ROUTE_LOG name the logs of the stages that ran the last global and
+# detailed routes.
 ROUTE_LOG ?= global_route.log
+DETAIL_ROUTE_LOG ?= detail_route.log
 route-check: $(REPORTS)/final_tns.txt scripts/route_check.py
-	python3 scripts/route_check.py --reports $(REPORTS) --logs $(LOGS) --global-route-log $(ROUTE_LOG) --pending signoff/pending
+	python3 scripts/route_check.py --reports $(REPORTS) --logs $(LOGS) --global-route-log $(ROUTE_LOG) \
+	    --detail-route-log $(DETAIL_ROUTE_LOG) --pending signoff/pending
 
 # insertion delay and skew of the trees
 clock-report: $(REPORTS)/clock_summary.txt

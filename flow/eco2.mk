@@ -114,11 +114,11 @@ eco2: $(ECO2_RESULTS)/final.gds
 ECO2_VIEWS := $(ECO2)/views
 ECO2_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO2_RESULTS) REPORTS=$(ECO2_REPORTS) VIEWS=$(ECO2_VIEWS) SYN=$(ECO2_SYN) \
     SCAN=$(ECO2)/scan XCHECK=$(ECO2)/xcheck RTL_FILES="$(ECO2_RTL_FILES)" HOLD_TREE_DB=$(RESULTS)/11_repair_clock.odb \
-    CHECK_DEF=$(ECO2_RESULTS)/final.def CHECK_FLAGS="--routed --spares $(SPARE_PREFIX)" ROUTE_LOG=spare_fix.log \
+    CHECK_DEF=$(ECO2_RESULTS)/final.def CHECK_FLAGS="--routed --spares $(SPARE_PREFIX)" ROUTE_LOG=spare_fix.log DETAIL_ROUTE_LOG=spare_fix_route.log \
     SCAN_TRACE_FLAGS="--spares $(SPARE_PREFIX)" PICTURE=$(ECO2)/dml_doa.png \
     $(foreach file,final.odb final.def final.v final.gds 13_detail_route.odb,-o $(ECO2_RESULTS)/$(file)) -o $(ECO2_SYN)/dml_doa.v
 
-ECO2_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report eco2-spare-check
+ECO2_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report
 
 # The hand-off views of release 1.3 come from the ECO 2 layout.
 .PHONY: views eco2-views eco2-checks eco2-route-check eco2-picture eco2-spare-check eco2-equiv
@@ -143,6 +143,7 @@ eco2-checks: $(ECO2_RESULTS)/final.gds
 	for check in $(ECO2_CHECKS); do \
 	    $(ECO2_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) eco2-spare-check || failed="$$failed eco2-spare-check"; \
 	if [ -n "$$failed" ]; then echo "eco2-checks: failed: $$failed"; exit 1; fi
 
 # Equivalence of the ECO 2 layout's final netlist with the patched RTL. The spare flop that

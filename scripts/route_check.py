@@ -39,6 +39,8 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--global-route-log", default="global_route.log",
                         help="log of the stage that ran the last global route, in --logs")
+    parser.add_argument("--detail-route-log", default="detail_route.log",
+                        help="log of the stage that ran the last detailed route, in --logs")
     args = parser.parse_args()
 
     figures = {}
@@ -68,7 +70,7 @@ def main():
               f"none of which stored a congestion marker")
     else:
         sys.exit(f"route_check: no overflow statement in {log_path}")
-    figures["router_violations"] = int(last_number(os.path.join(args.logs, "detail_route.log"),
+    figures["router_violations"] = int(last_number(os.path.join(args.logs, args.detail_route_log),
                                                    r"Number of violations = (\d+)", "violation count"))
     for corner in ("slow", "fast"):
         figures[f"route_setup_slack_{corner}"] = worst_slack(os.path.join(args.reports, f"final_setup_{corner}.txt"))
