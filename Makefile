@@ -239,15 +239,29 @@ clean:
 include tools/equivalence.mk tools/sim.mk
 
 
-# everything that CI runs, stopping at the first failure: the function, the full flow through
-# detailed routing, and the checks on its results
-.PHONY: ci signoff
+# everything that CI runs: the model, then the function of release 1.0 beside the flow, which
+# stops at its first failure, and the result of both
+.PHONY: ci ci-flow signoff
+FUNCTION_LOG = $(BUILD)/signoff_function.log
+
 ci:
 	python3 model/test_model.py
 	python3 model/slot_check.py
 	cases=$$(mktemp -d) && python3 model/gen_cases.py --out $$cases > /dev/null && diff -r $$cases tests/cases \
 	    && rm -rf $$cases && echo "gen_cases: tests/cases reproduced"
-	signoff run signoff/dml_doa.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function -j $(THREADS)
+	@mkdir -p $(BUILD)
+	signoff run signoff/dml_doa.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function \
+	    -j $(THREADS) > $(FUNCTION_LOG) 2>&1 & function=$$!; \
+	trap 'kill $$function 2> /dev/null' EXIT; \
+	$(MAKE) ci-flow; flow=$$?; \
+	wait $$function; function_status=$$?; trap - EXIT; \
+	echo "function check of release 1.0 (beside the flow):"; cat $(FUNCTION_LOG); \
+	[ $$flow -eq 0 ] || { echo "ci: the flow or one of its checks failed"; exit 1; }; \
+	[ $$function_status -eq 0 ] || { echo "ci: the function check failed"; exit 1; }
+
+# The release 1.1 bench is left to the release 1.3 one, which runs all of ECO 1's tests on RTL
+# with ECO 1's patch, and to the DEF check, since that patch synthesizes to the signed-off layout.
+ci-flow:
 	$(MAKE) gds check
 	signoff run signoff/dml_doa.toml --early $(RESULTS)/9_repair_timing.def --out $(BUILD)/signoff/early
 	$(MAKE) report
@@ -256,8 +270,6 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) lanes-check
 	$(MAKE) scan-sim
-	$(MAKE) eco-source
-	signoff run signoff/dml_doa_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1_function -j $(THREADS)
 	$(MAKE) eco2-source
 	signoff run signoff/dml_doa_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/eco2_function -j $(THREADS)
 	$(MAKE) def-check
