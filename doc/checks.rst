@@ -12,12 +12,16 @@ to the hand-off views.
 Running
 -------
 
-CI runs ``make ci`` through ``.ci/run``. It stops at the first failure and
-runs these steps in order.
+CI runs ``make ci`` through ``.ci/run``. After the model's checks it starts
+the sign-off command's function check of release 1.0 and runs the flow
+beside it, since neither reads what the other writes. The flow stops at its
+first failure, and CI fails at the end if the flow or the function check
+failed. The steps are these.
 
 1. The model's self-checks and the slot check.
 2. The case generator, whose output must equal tests/cases byte for byte.
-3. ``signoff run signoff/dml_doa.toml --only lock,design,bench,mutants,coverage``.
+3. ``signoff run signoff/dml_doa.toml --only
+   lock,design,bench,mutants,coverage``, beside steps 4 to 12.
 4. Synthesis of the design at full size, placement, the clock tree, global
    and detailed routing, fillers and the GDS.
 5. The floorplan and scan check on the placed design, and
@@ -29,30 +33,56 @@ runs these steps in order.
 8. The four-state reset check on the RTL and the synthesized netlist, and
    the LANES elaboration check.
 9. The scan shift simulation on the final netlist.
-10. ECO 1: the patched copy of the sources (``make eco-source``) and
-    ``signoff run signoff/dml_doa_eco1.toml --only lock,design,bench``.
-11. ECO 2: the patched copy of the sources (``make eco2-source``) and
-    ``signoff run signoff/dml_doa_eco2.toml --only lock,design,bench``.
-12. The final DEFs of releases 1.0, 1.1 and 1.2, rebuilt by ECO 1 and the
+10. ECO 2's bench: the patched copy of the sources (``make eco2-source``)
+    and ``signoff run signoff/dml_doa_eco2.toml --only lock,design,bench``.
+11. The final DEFs of releases 1.0, 1.1 and 1.2, rebuilt by ECO 1 and the
     spare stage on the release database, compared with the checksums of the
     DEFs that run 21 signed off (``make def-check``).
-13. ECO 2 on the spare database through detailed routing and fillers, the
+12. ECO 2 on the spare database through detailed routing and fillers, the
     route check on that layout (``make eco2-route-check``), the spare check
     with the used spares (``make eco2-spare-check``), and the equivalence
     check of its final netlist, the last of the flow, against the patched
     RTL (``make eco2-equiv``).
 
-The DEF check stands for the checks that CI ran on the earlier releases'
-layouts before: the equivalence check of release 1.0's final netlist, the
-route check and equivalence check of ECO 1's layout, and the route check,
-spare check and equivalence check of the release 1.2 layout. A DEF that
-equals a signed-off one byte for byte has the same cells, connections and
-wires, so it has the netlist, routing and timing that those checks and the
-sign-off runs of runs 20 and 21 passed on. The DEFs repeat across builds:
-run 21 rebuilt the release 1.0 and 1.1 DEFs from a clean checkout with run
-20's checksums, and run 22 rebuilt all three with run 21's (both at
-THREADS=8, which the check assumes). The route check of release 1.0 stays,
-because its reports are built anyway for the placed slack.
+Some checks that CI ran for release 1.2 are left to others that make them
+redundant.
+
+* The DEF check stands for the checks of the earlier releases' layouts: the
+  equivalence check of release 1.0's final netlist, the route check and
+  equivalence check of ECO 1's layout, and the route check, spare check and
+  equivalence check of the release 1.2 layout. A DEF that equals a
+  signed-off one byte for byte has the same cells, connections and wires, so
+  it has the netlist, routing and timing that those checks and the sign-off
+  runs of runs 20 and 21 passed on. The DEFs repeat across builds: run 21
+  rebuilt the release 1.0 and 1.1 DEFs from a clean checkout with run 20's
+  checksums, and run 22 and both CI runs below rebuilt all three with run
+  21's (all at THREADS=8, which the check assumes). The route check of
+  release 1.0 stays, because its reports are built anyway for the placed
+  slack.
+* The release 1.1 bench (``signoff run signoff/dml_doa_eco1.toml --only
+  lock,design,bench``) is left to the release 1.3 bench, which holds every
+  run and check of ECO 1's test patch (those that read STATUS now expect
+  GRID_FAULT too) on RTL that carries ECO 1's RTL patch, and to the DEF
+  check, in which that RTL patch synthesizes to the signed-off layout.
+
+On a clean checkout with an empty home and the machine to itself, at
+THREADS=8, ``.ci/run`` passed in these times.
+
+=========== ================================================= =========
+commit      CI                                                minutes
+=========== ================================================= =========
+089cf98     release 1.2, every step in turn                   30.1
+4911103     ECO 2's steps added and the DEF check in place    37.8
+            of the earlier releases' own checks
+d1a71c7     the function check beside the flow, and the       23.9
+            release 1.1 bench left out
+=========== ================================================= =========
+
+At 4911103 the function check took 11.3 minutes (its mutants 10.6), the flow
+to the GDS 5.5, the early check 5.2, the release 1.1 and 1.3 benches 3.9 and
+4.9, the DEF check's rebuild of ECO 1 and the spares 2.3, and ECO 2 with its
+three checks 3.9. At d1a71c7 the function check ended 11 minutes into the
+run, while the flow was in its early check.
 
 ``make signoff`` runs outside CI. It builds release 1.0 through every stage
 to the GDS, runs ECO 1 on that database to the GDS of release 1.1, adds the
@@ -83,8 +113,9 @@ mode, the worst slack at each interface and the register-file report.
 same views of releases 1.2, 1.1 and 1.0 into build/spare/views/,
 build/eco/views/ and build/views/. ``make picture`` draws the layout of
 release 1.0, ``make spare-picture`` that of release 1.2 with its spare
-clusters, and ``make eco2-picture`` that of release 1.3. The tools behind each step are listed in the tools document (Tools,
-section Versions and steps).
+clusters, and ``make eco2-picture`` that of release 1.3. The tools behind
+each step are listed in the tools document (Tools, section Versions and
+steps).
 
 ECO 1
 -----
@@ -137,6 +168,12 @@ script in tools/, build/eco2/edits.tcl), flow/spare_fix.tcl and
 flow/spare_fix_route.tcl, then the release's finish script. The plan
 (ECO 2 on the spare cells) gives the cones and the goals, and
 runs/22_eco2.rst what the run changed.
+
+Six deliberate faults of the new logic (tests/faults/grid_fault_*.patch),
+each a change to the RTL patch, are [[fault]] entries of
+signoff/dml_doa_eco2.toml. The whole sign-off run plants each in a copy of
+the project, remakes the patched sources there (``make eco2-source``) and
+requires the bench to fail; ``--only faults`` runs that alone.
 
 The project's own checks
 ------------------------
@@ -197,8 +234,11 @@ means something. The last column says what runs it, where "both" stands for
    * - route check
      - A hold report at -3.2 ps, and a missing router log; for the ECO, its
        global-route log without the router's no-marker line, and with an
-       overflow of 3 edges short of tracks added.
-     - make route-check, in both, and make eco-route-check
+       overflow of 3 edges short of tracks added. On the clean ECO 2
+       build of run 22 it failed on the missing detail_route.log, before
+       it was given the ECO 2 stage's own log.
+     - make route-check, in both, make eco-route-check and make
+       eco2-route-check
    * - ECO edit list
      - A name that is no clock gate, and the release netlist given as the
        patched one. A clock gate whose enable synthesis merely restructured

@@ -313,6 +313,15 @@ dml_doa, sections Registers and Register port). Registers from 0x0000 to
 0x7FFC are in the clk domain and take about six reg_clk cycles an access.
 Those from 0x8000 up are in the reg_clk domain and take about three.
 
+In release 1.3, a framing fault that ends a steering load (the event that
+LOAD_ERRORS counts) also clears CTRL.RUN and sets STATUS bit 4, GRID_FAULT,
+so no detection starts on a partly written grid until the host has reloaded
+the grid and set RUN again. The next load start clears GRID_FAULT. Releases
+1.0 to 1.2 count the fault and go on, and read bit 4 of STATUS as zero. The
+interface document (Interface of dml_doa, section Grid faults) gives the
+cycle of each event and what a CTRL write, a load start and each reset do
+when they meet it.
+
 In release 1.1, DET_DROPPED, LOAD_DROPPED, LOAD_ERRORS and REFUSED stop at
 0xFFFF and hold there until a write clears them, so software can read 0xFFFF
 as 65,535 events or more. Release 1.0 wrapped them at 65,536. The 32-bit
@@ -322,12 +331,13 @@ differences of two readings stay valid.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.2 and its register-file report
-from the final database of the spare layout, with one corner loaded in each
-session, into build/spare/views/; the GDS is build/spare/pnr/final.gds.
-``make eco-views`` and ``make layout-views`` write the same views of
-releases 1.1 and 1.0 into build/eco/views/ and build/views/, with their GDS
-in build/eco/pnr/ and build/pnr/.
+``make views`` writes the views of release 1.3 and its register-file report
+from the final database of the ECO 2 layout, with one corner loaded in each
+session, into build/eco2/views/; the GDS is build/eco2/pnr/final.gds.
+``make spare-views``, ``make eco-views`` and ``make layout-views`` write the
+same views of releases 1.2, 1.1 and 1.0 into build/spare/views/,
+build/eco/views/ and build/views/, with their GDS in build/spare/pnr/,
+build/eco/pnr/ and build/pnr/.
 
 .. list-table::
    :header-rows: 1
@@ -338,13 +348,13 @@ in build/eco/pnr/ and build/pnr/.
      - made
      - checked
    * - GDS
-     - build/spare/pnr/final.gds
+     - build/eco2/pnr/final.gds
      - The routed DEF is streamed out and the kit's cell layouts are merged
        in (scripts/merge_gds.py).
      - The sign-off run finds every wire, via and pin of the database in it,
        runs DRC and traces LVS.
    * - LEF abstract
-     - build/spare/views/dml_doa.lef
+     - build/eco2/views/dml_doa.lef
      - Every occupied layer is closed over the L, and the notch is left
        open.
      - Its pins are checked against the block's ports, and
@@ -352,29 +362,29 @@ in build/eco/pnr/ and build/pnr/.
        shape for every pin, VDD and VSS, that M1 to M9 cover the L, and that
        no obstruction or pin lies in the notch.
    * - Liberty, SS and FF
-     - build/spare/views/dml_doa_slow.lib, build/spare/views/dml_doa_fast.lib
+     - build/eco2/views/dml_doa_slow.lib, build/eco2/views/dml_doa_fast.lib
      - A timing model of each corner alone, with its own SPEF and the tree
        built, from the func SDC without set_driving_cell.
      - Compared with flat timing at a few ports of each interface in
-       build/spare/views/liberty_check.rst.
+       build/eco2/views/liberty_check.rst.
    * - netlist
-     - build/spare/views/dml_doa.v, build/spare/views/dml_doa_pg.v
+     - build/eco2/views/dml_doa.v, build/eco2/views/dml_doa_pg.v
      - Written from the final database, without and with supply pins.
      - The final netlist is proved equal to the RTL and passes the scan
        shift simulation.
    * - SPEF, SS and FF
-     - build/spare/views/dml_doa_slow.spef, build/spare/views/dml_doa_fast.spef
+     - build/eco2/views/dml_doa_slow.spef, build/eco2/views/dml_doa_fast.spef
      - Extracted from the routed layout with the kit's extraction rules.
      - The flow's routed timing, the clock report and the register-file
        report read them.
    * - SDC, func and shift
-     - build/spare/views/dml_doa_func.sdc, build/spare/views/dml_doa_shift.sdc
+     - build/eco2/views/dml_doa_func.sdc, build/eco2/views/dml_doa_shift.sdc
      - The constraints of each mode as they apply to the final layout,
        written with the slow corner's parasitics and the tree built.
      - Each must define clk and reg_clk at its mode's periods. The sign-off
        run times the committed constraints of both modes.
    * - register-file report
-     - build/spare/views/regfile/regfile_slack.rst
+     - build/eco2/views/regfile/regfile_slack.rst
      - Worst setup and hold slack through each register-file port at SS and
        FF, with start and end points.
      - The report fails on a missing port or a line it cannot read.
@@ -530,10 +540,11 @@ and spare_005_low the net that ties every input of the cluster low. The 40
 clusters numbered 000 to 039 stand over the control logic and also hold an
 XNOR2 and a flop; those from 040 up hold the general mix.
 
-A metal-only fix changes wires and vias on M2 to M7 and V1 to V6 alone. It
-adds, removes, moves and resizes no cell, changes no M1 shape and leaves the
-fillers and the power grid as they are, so its sign-off configuration keeps
-base_layers in its [frozen] table. To use a spare, the fix takes each input
+A metal-only fix changes wires and vias on M2 to M7 and V1 to V6, and on M1
+only the pads of the vias onto the pins that it reconnects, since every pin
+of the kit's cells is on M1. It adds, removes, moves and resizes no cell and
+leaves the fillers and the power grid as they are, so its sign-off
+configuration keeps base_layers in its [frozen] table. To use a spare, the fix takes each input
 that it needs off the cluster's tie net and joins it to the logic, and leaves
 the other inputs on the tie net, so that none floats. The tie cell itself
 stays. The output of a spare has no wire yet, so the fix routes it to the
@@ -555,6 +566,78 @@ so they do not float. They were left as they are rather than tied off and
 counted as spares, because tying them would have reconnected cells and
 rerouted live nets of release 1.1, which the frozen check keeps. A fix may
 still take one over by moving its inputs.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 2, which makes a steering load's
+framing fault clear CTRL.RUN and set STATUS.GRID_FAULT (see Registers). The
+base layers of release 1.2 count as made, so the change uses 16 of its spare
+cells and is made in wires and vias alone (runs/22_eco2.rst). No cell was
+added, removed, moved or resized, and the outline, pins, power grid, clock
+tree but for one new sink, scan chains and the rest of the netlist are those
+of release 1.2, as the sign-off command's frozen check confirms. The fix
+changes ten masks: M1 (via pads only), V1 to V4, M2 to M5, and M6, where one
+min-area patch of a rerouted net is gone. V5 and everything above are as in
+release 1.2.
+
+The GRID_FAULT flop is the spare flop spare_014_sdfhx1_0, clocked from the
+leaf net clknet_leaf_30_clk_control_17728 of the ungated clk, as CTRL.RUN's
+register is. It keeps its spare name, and its SE and SI stay on its
+cluster's tie net, so it is outside the scan chains: the chains of release
+1.2 are unchanged, and scan can neither set nor observe GRID_FAULT. These
+figures moved, in run 22 against run 21:
+
+================================= =============== ===============
+figure                            release 1.2     release 1.3
+================================= =============== ===============
+hold, func and shift, FF          +6.225 ps       +6.244 ps
+hold, func and shift, SS          +22.974 ps      +22.254 ps
+wire length                       903,419 um      904,025 um
+vias                              1,009,243       1,009,529
+total power, workload             165.110 mW      165.114 mW
+sinks on clknet_leaf_30           16              17
+load of that leaf, SS             11.58 fF        12.19 fF
+================================= =============== ===============
+
+Setup at SS (+11.6 ps), the cell area and leakage, the IR drop, the skew and
+port skew of clk and the die stay as they were, and the worst figures of the
+register-file report are unchanged (50.49 ps of setup at SS, 17.09 ps of
+hold). The leaf's 16 other flops see the clock 0.5 to 0.6 ps later at SS.
+
+Spares left
+~~~~~~~~~~~
+
+ECO 2 used spares of clusters spare_003, 006, 009, 011, 014, 016, 017, 020
+and 050, and 1,132 spares are left for later fixes.
+
+================== ====== ====== =====================================
+type               before used   left
+================== ====== ====== =====================================
+AO21x1             89     3      86
+AOI21x1            89     1      88
+BUFx2              89     4      85
+HB4xp67            89     0      89
+INVx1              178    3      175
+NAND2x1            89     1      88
+NOR2x1             89     2      87
+OA21x2             89     1      88
+OAI21x1            89     0      89
+OR4x1              89     0      89
+SDFHx1             40     1      39
+XNOR2x1            40     0      40
+XOR2x1             89     0      89
+all                1,148  16     1,132
+================== ====== ====== =====================================
+
+``make eco2-spare-check`` lists what is left in each used cluster. Rows
+whose nearest cluster lost a cell now lie up to 27.6 um from a complete
+general cluster and 23.2 um from a complete control cluster, against the
+plan's 20 and 10 um. The check reports these figures and does not judge
+them, because the plan's targets were set for complete clusters, and a
+cluster that lost one gate still offers every other type nearby. A later
+fix should take the nearest free spare of each type from
+build/eco2/spares_used.txt and the spare check's list.
 
 Estimates and what was not run
 ------------------------------

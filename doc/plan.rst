@@ -569,7 +569,11 @@ neighbour is moved aside by a short jog through M5. The fix therefore changes
 M1 (via pads only), V1 to V4, M2 to M5 and M6 (one patch removed), ten masks,
 and holds V5, V6, M7 and everything above in the [frozen] layers item. M1
 cannot be held, because every pin of the kit's cells is on M1 and each new
-or removed connection adds or removes a via's M1 pad.
+or removed connection adds or removes a via's M1 pad. M5 and M6 could be held
+as well by routing the changed nets in a separate session from the DEF, with
+every other net made special so that the router cannot move it, and splicing
+their wiring into the patched DEF. That was not tried, since the router's own
+result leaves 11.6 ps of setup and changes two vias and one patch above M4.
 
 Goals
 ~~~~~

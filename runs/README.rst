@@ -34,6 +34,7 @@ run commit or state                         stage reached WNS   TNS hold overflo
 19  a33c3b4 to 796ef22, ECO 1 on run 18     ECO, by group +11.6 0   +6.2 0        0         63,867
 20  796ef22, release 1.1, make signoff      GDS, sign-off +11.6 0   +6.2 0        0         63,867
 21  35d65b9, release 1.2, make signoff      GDS, sign-off +11.6 0   +6.2 0        0         63,867
+22  2794200, release 1.3, make signoff      GDS, sign-off +11.6 0   +6.2 0        0         63,867
 === ======================================= ============= ===== === ==== ======== ========= ======
 
 Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
@@ -57,6 +58,8 @@ cells). The records are:
   checkout of both releases)
 - ``21_spares.rst`` (run 21, spare cells and release 1.2, make signoff from a clean
   checkout)
+- ``22_eco2.rst`` (run 22, ECO 2 on the spare cells and release 1.3, make signoff from a
+  clean checkout)
 
 Run 19 is the ECO in the working folder on the release database of run 18's
 layout (rebuilt there byte for byte), judged by the sign-off command's frozen,
@@ -68,12 +71,21 @@ Run 21 rebuilt releases 1.0 and 1.1 (their final DEFs equal run 20's,
 runs/20_final_def.sha256) and added the spare cells, with the stage judged
 first by group in the working folder on the same plan.
 
-The layout picture ``doc/dml_doa.png`` is that of release 1.2 (run 21,
-``make spare-picture``), and ``doc/spares.png`` marks its spare clusters.
+Run 22 rebuilt releases 1.0 to 1.2 (their final DEFs equal run 21's,
+runs/21_final_def.sha256) and made ECO 2 on the spare cells, with the stage
+judged first by group in the working folder on the same cones.
+
+The layout picture ``doc/dml_doa.png`` is that of release 1.3 (run 22,
+``make eco2-picture``), and ``doc/spares.png`` marks the spare clusters of
+release 1.2.
+
 ``signoff.csv`` holds the figures of run 20's sign-off runs of releases 1.0
-and 1.1 and run 21's of release 1.2, written by ``signoff run --record`` (make
-signoff SIGNOFF_FLAGS=--record). ``12_signoff.json``, ``14_signoff.json``,
-``18_signoff.json``, ``20_signoff.json``, ``20_signoff_eco1.json`` and
-``21_signoff_spare.json`` are short excerpts of the whole sign-off runs'
+and 1.1, run 21's of release 1.2 and run 22's of release 1.3, written by
+``signoff run --record`` (make signoff SIGNOFF_FLAGS=--record).
+``12_signoff.json``, ``14_signoff.json``, ``18_signoff.json``,
+``20_signoff.json``, ``20_signoff_eco1.json``, ``21_signoff_spare.json`` and
+``22_signoff_eco2.json`` are short excerpts of the whole sign-off runs'
 report.json (verdict, figures, each check's status and its failing items),
-written by ``scripts/signoff_excerpt.py``.
+written by ``scripts/signoff_excerpt.py``, and ``22_bench_release.json`` is
+the excerpt of the release 1.3 bench on the release 1.2 RTL, which fails as
+it must.

@@ -29,6 +29,21 @@ dml_doa_eco1,setup_slack_ns,0.011628
 dml_doa_eco1,synth_cells,78337
 dml_doa_eco1,timed_endpoints,76972
 dml_doa_eco1,wire_length_um,902859
+dml_doa_eco2,bench_candidate_cycles,16
+dml_doa_eco2,bench_detection_cycles,12516
+dml_doa_eco2,cell_area_um2,15122.8
+dml_doa_eco2,core_area_um2,62780.3
+dml_doa_eco2,die_area_um2,63867.4
+dml_doa_eco2,excepted_endpoints,240
+dml_doa_eco2,exceptions,14
+dml_doa_eco2,hold_slack_ns,0.006244
+dml_doa_eco2,max_delays_ns,0.694
+dml_doa_eco2,period_ns,0.694
+dml_doa_eco2,power_mw,165.114
+dml_doa_eco2,setup_slack_ns,0.011629
+dml_doa_eco2,synth_cells,79044
+dml_doa_eco2,timed_endpoints,76974
+dml_doa_eco2,wire_length_um,904025
 dml_doa_spare,bench_candidate_cycles,16
 dml_doa_spare,bench_detection_cycles,12516
 dml_doa_spare,cell_area_um2,15122.8
