@@ -36,7 +36,7 @@ $(EQUIV)/in/ref.v: $(RTL_FILES) tools/equivalence.mk
 $(EQUIV)/in/stages/hints.lec: $(RTL_FILES) tools/synth.tcl tools/synth_stages.tcl $(SDC_FILES)
 	rm -rf $(EQUIV)/in/stages $(EQUIV)/syn
 	@mkdir -p $(EQUIV)/in $(EQUIV)/syn
-	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc SYNTH_REPORTS=$(EQUIV)/syn \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) SYNTH_REPORTS=$(EQUIV)/syn \
 	    SYNTH_NETLIST=$(EQUIV)/syn/dml_doa.v EQUIV_STAGES=$(EQUIV)/in/stages gatesyn tools/synth_stages.tcl \
 	    > $(EQUIV)/syn/synth.log 2>&1 || { tail -20 $(EQUIV)/syn/synth.log; exit 1; }
 

@@ -39,8 +39,13 @@ set_design_rules -same_polarity
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# A higher price on leaky twins keeps SLVT under a third of the cells.
-set_layout_estimate -figures {leak_price 0.1}
+# A higher price on leaky twins keeps SLVT under a third of the cells (SYNTH_LEAK_PRICE, 0.1
+# unless set).
+set leak_price 0.1
+if {[info exists ::env(SYNTH_LEAK_PRICE)]} {
+    set leak_price $::env(SYNTH_LEAK_PRICE)
+}
+set_layout_estimate -figures [list leak_price $leak_price]
 synthesize
 
 set reports $::env(SYNTH_REPORTS)
