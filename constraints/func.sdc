@@ -1,7 +1,13 @@
 # dml_doa functional mode (ps, fF)
 
+# The main period: 694 ps for the 1.44 GHz part; a speed grade sets clk_period before it
+# sources this file.
+if {![info exists clk_period]} {
+    set clk_period 694
+}
+
 # clk
-create_clock -name clk -period 694 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -53,11 +59,12 @@ set_input_delay {*}$clk_outside -max 330 [get_ports res_tready]
 set_input_delay {*}$clk_outside -min 0 [get_ports res_tready]
 
 # scan chains, 40% of clk
+set scan_clk_budget [expr {round(0.4 * $clk_period)}]
 set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$clk_outside -max 278 $scan_clk_inputs
+set_input_delay {*}$clk_outside -max $scan_clk_budget $scan_clk_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_clk_inputs
-set_output_delay {*}$clk_outside -max 278 $scan_clk_outputs
+set_output_delay {*}$clk_outside -max $scan_clk_budget $scan_clk_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_clk_outputs
 
 # register port
@@ -77,8 +84,8 @@ set_output_delay {*}$reg_clk_outside -min 0 [get_ports {scan_out[7]}]
 # clock crossing
 # The register port's request and acknowledge pass through two-flop synchronizers, and its
 # address and data are held by the handshake, so these paths are bounded to one clk period, not timed.
-set_max_delay 694 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 694 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold between unrelated clocks has no meaning across the synchronized handshake.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
@@ -86,5 +93,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # asynchronous resets
 # rst_n and reg_rst_n are synchronized in each domain that they reset, so they are bounded
 # to one clk period and get no hold check.
-set_max_delay 694 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,5 +1,11 @@
 # dml_doa scan shift mode, both clocks at 100 MHz (ps, fF)
 
+# The functional main period, which bounds the crossings: 694 ps for the 1.44 GHz part; a
+# speed grade sets clk_period before it sources this file.
+if {![info exists clk_period]} {
+    set clk_period 694
+}
+
 # clk
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
@@ -48,9 +54,10 @@ set_output_delay {*}$reg_clk_outside -min 0 $reg_clk_outputs
 # clock crossing
 # The register port's request and acknowledge pass through two-flop synchronizers, and its
 # address and data are held by the handshake, so these paths are bounded to one functional
-# clk period, not timed. The bound stays at 694 ps here because the crossing logic is the same.
-set_max_delay 694 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 694 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# clk period, not timed. The bound is that of the functional mode because the crossing logic is
+# the same.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold between unrelated clocks has no meaning across the synchronized handshake.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
@@ -58,5 +65,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # asynchronous resets
 # rst_n and reg_rst_n are synchronized in each domain that they reset, so they are bounded
 # to one functional clk period and get no hold check.
-set_max_delay 694 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

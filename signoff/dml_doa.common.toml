@@ -1,17 +1,10 @@
-# Modes, macros, crossings and exceptions of release 1.0, shared by its ECOs
+# Macros, crossings and exceptions of release 1.0, shared by its ECOs and the 1.6 GHz grade.
+# The modes of the 1.44 GHz part are in dml_doa.modes.toml, since the grade's constraints differ.
 
 # The backpressure test simulates about 1.1 ms, which takes the final netlist 25 to 50
 # minutes at the 0.38 to 0.75 us a second measured here, past the 20-minute time-out
 # of a single test; twice that time-out was still too short in run 17.
 patience = 4
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

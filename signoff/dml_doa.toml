@@ -1,4 +1,4 @@
-include = ["signoff/dml_doa.limits.toml", "signoff/dml_doa.common.toml"]
+include = ["signoff/dml_doa.limits.toml", "signoff/dml_doa.common.toml", "signoff/dml_doa.modes.toml"]
 design = "design.json"
 
 # A copy of a finished layout can be judged while the flow goes on: -D layout=FOLDER

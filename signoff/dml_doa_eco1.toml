@@ -1,4 +1,4 @@
-include = ["signoff/dml_doa.limits.toml", "signoff/dml_doa.common.toml"]
+include = ["signoff/dml_doa.limits.toml", "signoff/dml_doa.common.toml", "signoff/dml_doa.modes.toml"]
 
 # Release 1.1: release 1.0 with ECO 1, whose sources make eco-source patches into a copy.
 # -D source=build/eco/release_source runs the new bench on the release 1.0 RTL.

@@ -1,4 +1,4 @@
-include = ["signoff/dml_doa.limits.toml", "signoff/dml_doa.common.toml"]
+include = ["signoff/dml_doa.limits.toml", "signoff/dml_doa.common.toml", "signoff/dml_doa.modes.toml"]
 
 # Release 1.3: release 1.2 with ECO 2, made in metal on its spare cells. make eco2-source
 # patches the RTL and the bench into a copy; -D source=build/eco2/release_source runs the

@@ -1,4 +1,4 @@
-include = ["signoff/dml_doa.limits.toml", "signoff/dml_doa.common.toml"]
+include = ["signoff/dml_doa.limits.toml", "signoff/dml_doa.common.toml", "signoff/dml_doa.modes.toml"]
 
 # Release 1.2: release 1.1 with spare cells added to its routed database. The RTL and the
 # bench are release 1.1's, which make eco-source patches into a copy.
