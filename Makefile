@@ -36,6 +36,9 @@ include flow/spare.mk
 # ECO 2 on the spare cells of release 1.2
 include flow/eco2.mk
 
+# the 1.6 GHz speed grade
+include flow/grade.mk
+
 # A stage reruns when the sum of its inputs (files, settings and the sum of the stage
 # before) changes; file dates alone do not count.
 define content_sum
@@ -53,11 +56,11 @@ endef
 synth: $(SYN)/dml_doa.v
 
 $(STAMPS)/synth.sum: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
-	$(call content_sum,)
+	$(call content_sum,SYNTH_LEAK_PRICE)
 
 $(SYN)/dml_doa.v: $(STAMPS)/synth.sum
 	@mkdir -p $(SYN)
-	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc SYNTH_REPORTS=$(SYN) SYNTH_NETLIST=$@ \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) SYNTH_REPORTS=$(SYN) SYNTH_NETLIST=$@ \
 	    $(SYNTHESIS) > $(SYN)/synth.log 2>&1 || { tail -20 $(SYN)/synth.log; exit 1; }
 	python3 scripts/netlist_stats.py $@ --macros $(MACROS) --slvt-limit 32 --out $(SYN)/cells_by_unit.txt
 
@@ -71,7 +74,7 @@ $(RESULTS)/1_setup.odb: $(STAMPS)/setup.sum
 # floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(STAMPS)/floorplan.sum: $(STAMPS)/setup.sum $(RESULTS)/1_setup.odb flow/floorplan.tcl flow/load.tcl FORCE
+$(STAMPS)/floorplan.sum: $(STAMPS)/setup.sum $(RESULTS)/1_setup.odb flow/floorplan.tcl flow/load.tcl $(PIN_PLACES) FORCE
 	$(call content_sum,$(FLOORPLAN_VARS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
@@ -149,7 +152,7 @@ $(RESULTS)/11_repair_clock.odb: $(STAMPS)/repair_clock.sum
 # routing
 route: $(RESULTS)/13_detail_route.odb
 
-$(STAMPS)/global_route.sum: $(STAMPS)/repair_clock.sum $(RESULTS)/11_repair_clock.odb flow/global_route.tcl FORCE
+$(STAMPS)/global_route.sum: $(STAMPS)/repair_clock.sum $(RESULTS)/11_repair_clock.odb flow/global_route.tcl $(VT_RECOVER_SCRIPT) FORCE
 	$(call content_sum,$(ROUTE_VARS) $(REPAIR_VARS))
 
 $(RESULTS)/12_global_route.odb: $(STAMPS)/global_route.sum
@@ -239,10 +242,14 @@ clean:
 include tools/equivalence.mk tools/sim.mk
 
 
-# everything that CI runs: the model, then the function of release 1.0 beside the flow, which
-# stops at its first failure, and the result of both
+# everything that CI runs: the model, then the function of release 1.0 and the 1.6 GHz grade
+# beside the 1.44 GHz flow, which stops at its first failure, and the result of all three. The
+# flow takes 8 threads, the grade 6 and the function check 4 jobs, most of them while the other
+# two wait on single-threaded steps.
 .PHONY: ci ci-flow signoff
 FUNCTION_LOG = $(BUILD)/signoff_function.log
+GRADE_LOG = $(BUILD)/ci_grade.log
+FUNCTION_JOBS = 4
 
 ci:
 	python3 model/test_model.py
@@ -251,13 +258,16 @@ ci:
 	    && rm -rf $$cases && echo "gen_cases: tests/cases reproduced"
 	@mkdir -p $(BUILD)
 	signoff run signoff/dml_doa.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function \
-	    -j $(THREADS) > $(FUNCTION_LOG) 2>&1 & function=$$!; \
-	trap 'kill $$function 2> /dev/null' EXIT; \
+	    -j $(FUNCTION_JOBS) > $(FUNCTION_LOG) 2>&1 & function=$$!; \
+	$(MAKE) ci-grade > $(GRADE_LOG) 2>&1 & grade=$$!; \
+	trap 'kill $$function $$grade 2> /dev/null' EXIT; \
 	$(MAKE) ci-flow; flow=$$?; \
-	wait $$function; function_status=$$?; trap - EXIT; \
+	wait $$function; function_status=$$?; wait $$grade; grade_status=$$?; trap - EXIT; \
 	echo "function check of release 1.0 (beside the flow):"; cat $(FUNCTION_LOG); \
+	echo "the 1.6 GHz grade (beside the flow):"; cat $(GRADE_LOG); \
 	[ $$flow -eq 0 ] || { echo "ci: the flow or one of its checks failed"; exit 1; }; \
-	[ $$function_status -eq 0 ] || { echo "ci: the function check failed"; exit 1; }
+	[ $$function_status -eq 0 ] || { echo "ci: the function check failed"; exit 1; }; \
+	[ $$grade_status -eq 0 ] || { echo "ci: the grade's flow or one of its checks failed"; exit 1; }
 
 # The release 1.1 bench is left to the release 1.3 one, which runs all of ECO 1's tests on RTL
 # with ECO 1's patch, and to the DEF check, since that patch synthesizes to the signed-off layout.
@@ -272,18 +282,18 @@ ci-flow:
 	$(MAKE) scan-sim
 	$(MAKE) eco2-source
 	signoff run signoff/dml_doa_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/eco2_function -j $(THREADS)
-	$(MAKE) def-check
+	$(MAKE) def-check pins-check
 	$(MAKE) eco2-route-check eco2-spare-check eco2-equiv
 
-# Sign-off of release 1.3: releases 1.0, 1.1 and 1.2 rebuilt to their GDS, their final DEFs
-# compared with those that run 21 signed off, ECO 2 made on the spares, the whole sign-off run
-# of release 1.3, then the project's own checks on its layout and its equivalence. signoff-1.0, signoff-1.1 and
-# signoff-1.2 sign off the earlier releases. Each check runs even when one before it failed,
-# and the target fails at the end.
+# Sign-off of release 2.0, the 1.6 GHz grade: releases 1.0 to 1.3 rebuilt to their GDS, their
+# final DEFs compared with those that runs 21 and 22 signed off, the project's own checks on
+# release 1.3's layout and its equivalence, then the grade built and signed off, with its own
+# checks and equivalence. signoff-1.0 to signoff-1.3 sign off the earlier releases. Each check
+# runs even when one before it failed, and the target fails at the end.
 SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report route-usage
 # SIGNOFF_FLAGS=--record has the runs write their figures to runs/signoff.csv after a change that moves them.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 def-check
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 def-check
 
 # $(call signoff_run,CONFIG): the whole run, whose log must end in SIGNOFF PASS
 define signoff_run
@@ -293,22 +303,35 @@ define signoff_run
 	grep -q 'SIGNOFF PASS' $(BUILD)/signoff_$(1).log || failed="$$failed pass-$(1)"
 endef
 
-# Final DEFs of releases 1.0, 1.1 and 1.2 against run 21's. The releases' own route checks
-# and equivalence ran on these very layouts when they were signed off.
-def-check: $(RESULTS)/final.def $(ECO_RESULTS)/final.def $(SPARE_RESULTS)/final.def
+# Final DEFs of releases 1.0 to 1.2 against run 21's, and of release 1.3 against run 22's. The
+# releases' own route checks and equivalence ran on these very layouts when they were signed off.
+def-check: $(RESULTS)/final.def $(ECO_RESULTS)/final.def $(SPARE_RESULTS)/final.def $(ECO2_RESULTS)/final.def
 	sha256sum --strict -c runs/21_final_def.sha256
+	sha256sum --strict -c runs/22_final_def.sha256
 
 signoff:
 	$(MAKE) gds
 	$(MAKE) eco
 	$(MAKE) spare
 	failed=""; \
-	$(MAKE) def-check || failed="$$failed def-check"; \
 	$(MAKE) eco2 eco2-views || failed="$$failed eco2"; \
+	$(MAKE) def-check || failed="$$failed def-check"; \
+	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
+	$(MAKE) eco2-equiv || failed="$$failed eco2-equiv"; \
+	$(MAKE) grade grade-views || failed="$$failed grade"; \
+	$(call signoff_run,dml_doa_1g6); \
+	$(MAKE) grade-checks || failed="$$failed grade-checks"; \
+	$(MAKE) grade-pins-check || failed="$$failed grade-pins-check"; \
+	$(MAKE) grade-equiv || failed="$$failed grade-equiv"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+signoff-1.3:
+	$(MAKE) eco2 eco2-views
+	failed=""; \
 	$(call signoff_run,dml_doa_eco2); \
 	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
 	$(MAKE) eco2-equiv || failed="$$failed eco2-equiv"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-1.3: failed:$$failed"; exit 1; fi
 
 signoff-1.2:
 	$(MAKE) spare spare-views
@@ -354,7 +377,7 @@ hold-report: $(RESULTS)/final.odb $(HOLD_TREE_DB) flow/report_hold.tcl flow/load
 	    INPUT_DB=$(HOLD_TREE_DB) $(LAYOUT) flow/report_hold.tcl > $(HOLD_DIR)/names.log 2>&1 \
 	    || { tail -20 $(HOLD_DIR)/names.log; exit 1; }
 	HOLD_DIR=$(HOLD_DIR) HOLD_PREFIX=$(HOLD_PREFIX) INPUT_DB=$(RESULTS)/final.odb CORNER=fast \
-	    PARASITICS=$(VIEWS)/$(TOP)_fast.spef CLOCK_TREE_BUILT=1 CONSTRAINTS=constraints/flow.sdc \
+	    PARASITICS=$(VIEWS)/$(TOP)_fast.spef CLOCK_TREE_BUILT=1 CONSTRAINTS=$(SDC_FILE) \
 	    $(LAYOUT) flow/report_hold.tcl > $(HOLD_DIR)/report_hold.log 2>&1 \
 	    || { tail -20 $(HOLD_DIR)/report_hold.log; exit 1; }
 	python3 scripts/hold_classes.py --dir $(HOLD_DIR) --out $(HOLD_DIR)/hold_classes.rst

@@ -10,13 +10,13 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 .PHONY: eco-source eco-synth eco-place eco-route eco
 
 # A patched copy of the RTL, the bench and the design description, which then names the
-# copy's files: $(call patched_copy,PATCHES)
+# copy's files: $(call patched_copy,PATCHES[,FLAGS of eco_design.py])
 define patched_copy
 	rm -rf $(@D)
 	@mkdir -p $(@D)
 	cp -r rtl tb design.json $(@D)/
 	for patch in $(1); do patch -p1 -s -d $(@D) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $@ --copy $(@D)
+	python3 scripts/eco_design.py $@ --copy $(@D) $(2)
 endef
 
 eco-source: $(ECO)/source/design.json
@@ -31,7 +31,7 @@ $(ECO)/release_source/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO
 # Synthesis of the patched RTL, with the release's script and constraints. It reruns when
 # the patched files' content changes, so a change of the test patch alone leaves it.
 ECO_SYN := $(ECO)/syn
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/source/rtl/%,$(RTL_FILES))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/source/rtl/%,$(filter rtl/%,$(RTL_FILES)))
 
 $(ECO_RTL_FILES): $(ECO)/source/design.json
 

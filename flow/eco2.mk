@@ -22,7 +22,7 @@ $(ECO2)/release_source/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(EC
 
 # synthesis of the patched RTL, with the release's script and constraints
 ECO2_SYN := $(ECO2)/syn
-ECO2_RTL_FILES := $(patsubst rtl/%,$(ECO2)/source/rtl/%,$(RTL_FILES))
+ECO2_RTL_FILES := $(patsubst rtl/%,$(ECO2)/source/rtl/%,$(filter rtl/%,$(RTL_FILES)))
 
 $(ECO2_RTL_FILES): $(ECO2)/source/design.json
 

@@ -202,8 +202,14 @@ set_io_pin_constraint -pin_names $res_pins -region bottom:[microns $column_west]
 set clk_x [expr {round(0.42 * $side)}]
 set_io_pin_constraint -pin_names clk -region bottom:[microns [expr {$clk_x - $dbu}]]-[microns [expr {$clk_x + $dbu}]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-    -exclude top:[microns $half]-[microns $side] -exclude right:[microns $half]-[microns $side]
+# A speed grade that drops into release 1.3's place takes its pins as they are (PIN_PLACES,
+# flow/pin_places.tcl), whatever its netlist.
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+    source $::env(PIN_PLACES)
+} else {
+    place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+        -exclude top:[microns $half]-[microns $side] -exclude right:[microns $half]-[microns $side]
+}
 
 write_db $::env(RESULTS)/2_floorplan.odb
 write_def $::env(RESULTS)/2_floorplan.def

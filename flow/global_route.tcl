@@ -16,6 +16,14 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+# A grade whose repairs may change Vt gives SLVT cells with slack to spare back to LVT, down
+# to its target share (VT_RECOVER_TARGET, percent of the cells; VT_RECOVER_MARGIN in ps).
+if {[info exists ::env(VT_RECOVER_TARGET)] && $::env(VT_RECOVER_TARGET) ne ""} {
+    source flow/vt_recover.tcl
+    recover_vt $::env(VT_RECOVER_MARGIN) $::env(VT_RECOVER_TARGET)
+    report_worst_slack -max
+    report_worst_slack -min
+}
 detailed_placement
 check_placement
 global_connect

@@ -17,5 +17,10 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-# Sizing keeps the threshold voltage that synthesis chose, which holds SLVT under a third of the cells.
-set_opt_config -keep_sizing_vt 1
+# Sizing keeps the threshold voltage that synthesis chose, which holds SLVT under a third of the
+# cells, unless KEEP_SIZING_VT is 0 (a speed grade that lets repair change Vt on failing paths).
+if {[info exists ::env(KEEP_SIZING_VT)] && !$::env(KEEP_SIZING_VT)} {
+    set_opt_config -keep_sizing_vt 0
+} else {
+    set_opt_config -keep_sizing_vt 1
+}

@@ -22,7 +22,7 @@ endif
 
 define regfile_corner
 	INPUT_DB=$(REGFILE_DB) CORNER=$(1) PARASITICS=$(2) CLOCK_TREE_BUILT=$(REGFILE_CLOCK_TREE) \
-	    RESULTS=$(REGFILE_DIR) REPORTS=$(REGFILE_DIR) THREADS=$(REGFILE_THREADS) CONSTRAINTS=constraints/func.sdc \
+	    RESULTS=$(REGFILE_DIR) REPORTS=$(REGFILE_DIR) THREADS=$(REGFILE_THREADS) CONSTRAINTS=constraints/func$(MODE_SDC_SUFFIX).sdc \
 	    $(LAYOUT) flow/report_regfile.tcl > $(REGFILE_DIR)/regfile_$(1).log 2>&1 \
 	    || { tail -20 $(REGFILE_DIR)/regfile_$(1).log; exit 1; }
 endef

@@ -7,17 +7,19 @@ SPARE_RESULTS := $(SPARE)/pnr
 SPARE_REPORTS := $(SPARE_RESULTS)/reports
 SPARE_LOGS := $(SPARE_RESULTS)/logs
 SPARE_PLAN := $(SPARE)/plan.txt
+# the routed layout that takes the spares: release 1.1's, unless a speed grade names its own
+SPARE_BASE ?= $(ECO_RESULTS)
 
 .PHONY: spare-plan spare-place spare-route spare
 
 # The plan reruns when its settings or the start layout change.
-$(SPARE)/stamps/plan.sum: $(ECO_RESULTS)/final.def scripts/spare_plan.py FORCE
+$(SPARE)/stamps/plan.sum: $(SPARE_BASE)/final.def scripts/spare_plan.py FORCE
 	$(call content_sum,$(SPARE_VARS))
 
 spare-plan: $(SPARE_PLAN)
 
 $(SPARE_PLAN): $(SPARE)/stamps/plan.sum
-	python3 scripts/spare_plan.py --def $(ECO_RESULTS)/final.def --prefix $(SPARE_PREFIX) --tie $(SPARE_TIE) \
+	python3 scripts/spare_plan.py --def $(SPARE_BASE)/final.def --prefix $(SPARE_PREFIX) --tie $(SPARE_TIE) \
 	    --general $(SPARE_GENERAL) --control $(SPARE_CONTROL) --control-units $(SPARE_CONTROL_UNITS) \
 	    --control-cells $(SPARE_CONTROL_CELLS) --reach $(SPARE_REACH) --control-reach $(SPARE_CONTROL_REACH) \
 	    --margin $(SPARE_MARGIN) --pitch $(SPARE_PITCH) --pin-channel $(SPARE_PIN_CHANNEL) --free $(SPARE_FREE) --out $@ \
@@ -31,8 +33,8 @@ define spare_stage
 endef
 
 # the clusters in free sites, tied off, with their tie nets globally routed
-$(SPARE_RESULTS)/1_spares.odb: $(ECO_RESULTS)/final.odb $(SPARE_PLAN) flow/spares.tcl flow/load.tcl
-	$(call spare_stage,spares,$(ECO_RESULTS)/final.odb,SPARE_PLAN=$(SPARE_PLAN))
+$(SPARE_RESULTS)/1_spares.odb: $(SPARE_BASE)/final.odb $(SPARE_PLAN) flow/spares.tcl flow/load.tcl
+	$(call spare_stage,spares,$(SPARE_BASE)/final.odb,SPARE_PLAN=$(SPARE_PLAN))
 spare-place: $(SPARE_RESULTS)/1_spares.odb
 
 # detailed route of the tie nets, then fillers and the final database, with the release's own

@@ -5,6 +5,11 @@ VIEWS_DB ?= $(RESULTS)/final.odb
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := slow fast
 
+# The main period and the modes' constraints: the 1.44 GHz part's, unless a speed grade sets its
+# period and the suffix of its constraint files (constraints/func_1g6.sdc and shift_1g6.sdc).
+CLK_PERIOD_PS ?= 694
+MODE_SDC_SUFFIX ?=
+
 # A database without a tree or routing takes VIEWS_CLOCK_TREE=0 and VIEWS_PARASITICS=placement.
 VIEWS_CLOCK_TREE ?= 1
 VIEWS_PARASITICS ?= spef
@@ -64,7 +69,7 @@ $(VIEWS_LEF): $(VIEWS_DB) $(VIEWS)/views.sum flow/view_lef.tcl scripts/check_abs
 # timing models, one session a corner
 $(VIEWS)/$(TOP)_model.sdc: constraints/func.sdc scripts/sdc_without_driving_cell.py
 	@mkdir -p $(@D)
-	python3 scripts/sdc_without_driving_cell.py $< --out $@
+	python3 scripts/sdc_without_driving_cell.py $< $(if $(MODE_SDC_SUFFIX),--set clk_period=$(CLK_PERIOD_PS)) --out $@
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_liberty.tcl flow/load_corner.tcl $(VIEWS)/$(TOP)_model.sdc $(views_model_wires)
 	$(call view_step,liberty,CORNER=$* PARASITICS=$(call views_wires,$*) CLOCK_TREE_BUILT=$(VIEWS_CLOCK_TREE) \
@@ -82,13 +87,13 @@ $(VIEWS)/$(TOP)_%.spef: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_spef.tcl
 	grep -q '^\*D_NET' $@
 
 # constraints of each mode, with the wires of the slow corner, and the clocks that each must define
-VIEWS_CLOCKS_func := clk/694 reg_clk/10000
+VIEWS_CLOCKS_func := clk/$(CLK_PERIOD_PS) reg_clk/10000
 VIEWS_CLOCKS_shift := clk/10000 reg_clk/10000
 
-$(VIEWS_SDC): $(VIEWS)/$(TOP)_%.sdc: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_sdc.tcl flow/load_corner.tcl constraints/%.sdc \
+$(VIEWS_SDC): $(VIEWS)/$(TOP)_%.sdc: $(VIEWS_DB) $(VIEWS)/views.sum flow/view_sdc.tcl flow/load_corner.tcl constraints/%$(MODE_SDC_SUFFIX).sdc \
               $(filter-out placement,$(call views_wires,slow))
 	$(call view_step,sdc,CORNER=slow PARASITICS=$(call views_wires,slow) CLOCK_TREE_BUILT=$(VIEWS_CLOCK_TREE) \
-	    CONSTRAINTS=constraints/$*.sdc SDC_OUT=$@,sdc_$*,$@)
+	    CONSTRAINTS=constraints/$*$(MODE_SDC_SUFFIX).sdc SDC_OUT=$@,sdc_$*,$@)
 	for clock in $(VIEWS_CLOCKS_$*); do \
 	    grep -q "^create_clock -name $${clock%/*} -period $${clock#*/}\(\.0*\)\? " $@ \
 	        || { echo "$@: no clock $${clock%/*} of period $${clock#*/}"; exit 1; }; \
@@ -113,10 +118,10 @@ $(VIEWS_CHECK): $(VIEWS_LIBERTY) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/libe
 VIEWS_INTERFACES := $(VIEWS)/interface_slack.rst
 interface-slack: $(VIEWS_INTERFACES)
 
-$(VIEWS)/interfaces_%.txt: $(VIEWS_DB) $(VIEWS)/views.sum flow/report_interfaces.tcl flow/load_corner.tcl constraints/func.sdc \
-                           constraints/shift.sdc $(filter-out placement,$(foreach corner,$(VIEWS_CORNERS),$(call views_wires,$(corner))))
+$(VIEWS)/interfaces_%.txt: $(VIEWS_DB) $(VIEWS)/views.sum flow/report_interfaces.tcl flow/load_corner.tcl constraints/func$(MODE_SDC_SUFFIX).sdc \
+                           constraints/shift$(MODE_SDC_SUFFIX).sdc $(filter-out placement,$(foreach corner,$(VIEWS_CORNERS),$(call views_wires,$(corner))))
 	$(call view_step,interfaces,CORNER=$(lastword $(subst _, ,$*)) PARASITICS=$(call views_wires,$(lastword $(subst _, ,$*))) \
-	    CLOCK_TREE_BUILT=$(VIEWS_CLOCK_TREE) CONSTRAINTS=constraints/$(firstword $(subst _, ,$*)).sdc INTERFACES_OUT=$@,interfaces_$*,$@,flow/report_interfaces.tcl)
+	    CLOCK_TREE_BUILT=$(VIEWS_CLOCK_TREE) CONSTRAINTS=constraints/$(firstword $(subst _, ,$*))$(MODE_SDC_SUFFIX).sdc INTERFACES_OUT=$@,interfaces_$*,$@,flow/report_interfaces.tcl)
 
 $(VIEWS_INTERFACES): $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/interfaces_$(mode)_$(corner).txt)) \
                      scripts/interface_slack.py scripts/regfile_report.py

@@ -10,6 +10,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="design.json inside the patched copy")
     parser.add_argument("--copy", required=True, help="the copy's folder, relative to the project's root")
+    parser.add_argument("--period-ns", type=float, help="main clock period of a speed grade, for the bench and the targets")
+    parser.add_argument("--sdc", help="the speed grade's functional constraints")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -31,6 +33,15 @@ def main():
 
     if not any(path.startswith(args.copy) for path in design["files"]):
         sys.exit("eco_design: no RTL file of the copy is listed")
+
+    if args.period_ns is not None:
+        main_clock = design["clocks"][0]
+        main_clock["period_ns"] = args.period_ns
+        main_clock["target_ns"] = args.period_ns
+    if args.sdc is not None:
+        if not os.path.isfile(args.sdc):
+            sys.exit(f"eco_design: no constraints {args.sdc}")
+        design["flow"]["sdc"] = [args.sdc]
 
     with open(args.design, "w") as handle:
         json.dump(design, handle, indent=2)

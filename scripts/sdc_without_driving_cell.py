@@ -7,6 +7,8 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdc")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a Tcl variable set ahead of the copy, such as a speed grade's clk_period")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -34,8 +36,15 @@ def main():
     if not removed:
         sys.exit(f"sdc_without_driving_cell: no set_driving_cell in {args.sdc}")
 
+    settings = []
+    for setting in args.set:
+        name, equals, value = setting.partition("=")
+        if not equals or not name.isidentifier() or not value:
+            sys.exit(f"sdc_without_driving_cell: --set {setting!r} is not NAME=VALUE")
+        settings.append(f"set {name} {value}\n")
+
     with open(args.out, "w") as out:
-        out.writelines(kept)
+        out.writelines(settings + kept)
     print(f"{args.out}: {removed} set_driving_cell commands left out of {args.sdc}")
 
 
