@@ -13,36 +13,45 @@ Running
 -------
 
 CI runs ``make ci`` through ``.ci/run``. After the model's checks it starts
-the sign-off command's function check of release 1.0 and runs the flow
-beside it, since neither reads what the other writes. The flow stops at its
-first failure, and CI fails at the end if the flow or the function check
-failed. The steps are these.
+the sign-off command's function check of release 1.0 and the 1.6 GHz
+grade's own CI steps, and runs the 1.44 GHz flow beside them, since none
+reads what another writes. The flow stops at its first failure, and CI fails
+at the end if the flow, the function check or the grade failed. The flow
+takes 8 threads, the grade 6 and the function check 4 jobs. The steps are
+these.
 
 1. The model's self-checks and the slot check.
 2. The case generator, whose output must equal tests/cases byte for byte.
 3. ``signoff run signoff/dml_doa.toml --only
-   lock,design,bench,mutants,coverage``, beside steps 4 to 12.
-4. Synthesis of the design at full size, placement, the clock tree, global
+   lock,design,bench,mutants,coverage``, beside steps 5 to 13.
+4. The grade (``make ci-grade``), beside steps 5 to 13: its sources at
+   0.625 ns, synthesis and placement, ``signoff run
+   signoff/dml_doa_1g6.toml --early`` on its placed DEF, its placed slack,
+   the clock tree, routing and the spare cells to its final layout, its
+   route check and pins check, and the equivalence check of its final
+   netlist.
+5. Synthesis of the design at full size, placement, the clock tree, global
    and detailed routing, fillers and the GDS.
-5. The floorplan and scan check on the placed design, and
+6. The floorplan and scan check on the placed design, and
    ``signoff run --early`` on its DEF.
-6. The placed slack, then the route check, which times the routed layout at
+7. The placed slack, then the route check, which times the routed layout at
    SS and FF on extracted parasitics and fails on overflow, a router
    violation or negative slack that signoff/pending does not list.
-7. The Vt mix of the final netlist.
-8. The four-state reset check on the RTL and the synthesized netlist, and
+8. The Vt mix of the final netlist.
+9. The four-state reset check on the RTL and the synthesized netlist, and
    the LANES elaboration check.
-9. The scan shift simulation on the final netlist.
-10. ECO 2's bench: the patched copy of the sources (``make eco2-source``)
+10. The scan shift simulation on the final netlist.
+11. ECO 2's bench: the patched copy of the sources (``make eco2-source``)
     and ``signoff run signoff/dml_doa_eco2.toml --only lock,design,bench``.
-11. The final DEFs of releases 1.0, 1.1 and 1.2, rebuilt by ECO 1 and the
-    spare stage on the release database, compared with the checksums of the
-    DEFs that run 21 signed off (``make def-check``).
-12. ECO 2 on the spare database through detailed routing and fillers, the
-    route check on that layout (``make eco2-route-check``), the spare check
-    with the used spares (``make eco2-spare-check``), and the equivalence
-    check of its final netlist, the last of the flow, against the patched
-    RTL (``make eco2-equiv``).
+12. The final DEFs of releases 1.0 to 1.3, rebuilt by ECO 1, the spare stage
+    and ECO 2 on the release database, compared with the checksums of the
+    DEFs that runs 21 and 22 signed off (``make def-check``), and the pins
+    of release 1.0's DEF against the grade's place_pin file (``make
+    pins-check``).
+13. The route check on ECO 2's layout (``make eco2-route-check``), the spare
+    check with the used spares (``make eco2-spare-check``), and the
+    equivalence check of its final netlist, the last of the flow, against
+    the patched RTL (``make eco2-equiv``).
 
 Some checks that CI ran for release 1.2 are left to others that make them
 redundant.
@@ -86,22 +95,26 @@ run, while the flow was in its early check.
 
 ``make signoff`` runs outside CI. It builds release 1.0 through every stage
 to the GDS, runs ECO 1 on that database to the GDS of release 1.1, adds the
-spare cells of release 1.2, and checks that the three final DEFs equal those
-that run 21 signed off (``make def-check``, against runs/21_final_def.sha256).
-It then makes ECO 2 on the spare cells, writes its views, runs the whole
-sign-off command on signoff/dml_doa_eco2.toml, and runs the project's own
-checks on the release 1.3 layout (``make eco2-checks``): the scan shift
-simulation, the four-state reset check, the floorplan and scan check (with
-``--routed``, and the spare flops left out of the chains by name), the Vt
-mix, clock insertion delay and skew, the routed timing, the hold buffers by
-class and the spare check with the used spares, and last the equivalence
-check of the ECO 2 netlist (``make eco2-equiv``). The register-file report
-comes with the views. Every step runs even when one before it failed, and
-the target fails at the end if any of them failed or the sign-off run did
-not pass. ``make signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2``
-sign off the earlier releases in the same way (release 1.0 with the
-global-route usage of each pair tile as well, which needs the segments of a
-full global route).
+spare cells of release 1.2, makes ECO 2 on them and writes release 1.3's
+views, and checks that the four final DEFs equal those that runs 21 and 22
+signed off (``make def-check``, against runs/21_final_def.sha256 and
+runs/22_final_def.sha256). It then runs the project's own checks on the
+release 1.3 layout (``make eco2-checks``): the scan shift simulation, the
+four-state reset check, the floorplan and scan check (with ``--routed``, and
+the spare flops left out of the chains by name), the Vt mix, clock insertion
+delay and skew, the routed timing, the hold buffers by class and the spare
+check with the used spares, and the equivalence check of the ECO 2 netlist
+(``make eco2-equiv``). Last it builds the 1.6 GHz grade and its views, runs
+the whole sign-off command on signoff/dml_doa_1g6.toml, the same own checks
+on the grade's layout (``make grade-checks``), its pins check and its
+equivalence check. The register-file report comes with each set of views.
+Every step runs even when one before it failed, and the target fails at the
+end if any of them failed or the sign-off run did not pass. ``make
+signoff-1.3`` runs the whole sign-off command on release 1.3 with its own
+checks, and ``make signoff-1.0``, ``make signoff-1.1`` and ``make
+signoff-1.2`` sign off the earlier releases in the same way (release 1.0
+with the global-route usage of each pair tile as well, which needs the
+segments of a full global route).
 
 ``make views`` writes the hand-off views of release 1.3 from the ECO 2
 database into build/eco2/views/ (the GDS is build/eco2/pnr/final.gds): the
@@ -174,6 +187,28 @@ each a change to the RTL patch, are [[fault]] entries of
 signoff/dml_doa_eco2.toml. The whole sign-off run plants each in a copy of
 the project, remakes the patched sources there (``make eco2-source``) and
 requires the bench to fail; ``--only faults`` runs that alone.
+
+The 1.6 GHz grade
+-----------------
+
+signoff/dml_doa_1g6.toml signs off the grade. It includes the grade's
+locked limits and the macros, crossings and exceptions that it shares with
+releases 1.0 to 1.3 (signoff/dml_doa.common.toml), and gives its own modes
+(constraints/func_1g6.sdc and shift_1g6.sdc, the 1.44 GHz constraints at a
+clk_period of 625 ps). The design description is release 1.3's with the main
+clock at 0.625 ns (build/1g6/source/design.json, written by ``make
+grade-source``), so the unchanged bench runs at that period. A [frozen]
+table on release 1.3's final DEF keeps ports, pins, pin order and outline,
+so the sign-off run proves the drop-in; the six deliberate faults of ECO 2
+are its [[fault]] entries too, planted in the grade's sources.
+
+``make grade`` builds the grade in build/1g6 with the 1.44 GHz flow's
+targets and its own settings (flow/grade.mk), ``make views-1g6`` writes its
+views, ``make grade-checks`` runs the own checks below on its final layout
+(the same list as release 1.2's, spare check included), ``make
+grade-pins-check`` compares its pins with flow/pin_places.tcl, and ``make
+grade-equiv`` proves its final netlist equal to its RTL. ``make gap-1.3``
+times release 1.3 at 625 ps and sorts the failing endpoints by stage.
 
 The project's own checks
 ------------------------
@@ -311,6 +346,15 @@ means something. The last column says what runs it, where "both" stands for
      - A segment line that it could not parse, and a DEF without its gcell
        grid.
      - scripts/route_usage.py (make route-usage), in make signoff
+   * - pins of the grade
+     - The final DEF of run 24, whose pins the placer had placed (690 lines
+       differ from the committed place_pin file).
+     - scripts/pin_places.py (make grade-pins-check and make pins-check),
+       in both
+   * - gap classes
+     - A gap report cut short (no count line), and one with a line that is
+       no report line.
+     - scripts/gap_classes.py (make gap-1.3), by hand
 
 Layout of the repository
 ------------------------
@@ -326,15 +370,18 @@ rtl/                SystemVerilog of release 1.0, one module per file, top ``dml
 tb/                 self-checking testbench, four-state reset check, scan shift
                     testbench, and behavioural models of the memory macros
 tests/cases/        generated grids, detections and expected results
-constraints/        SDC of the func and shift modes, and the SDC of the flow
+constraints/        SDC of the func and shift modes, the SDC of the flow, and
+                    the 1.6 GHz grade's copies of each at 625 ps
 flow/               layout scripts and settings by stage, the ECO stages
-                    (eco.mk, eco_place.tcl), the hand-off views and the
-                    register-file report
+                    (eco.mk, eco_place.tcl), the 1.6 GHz grade (grade.mk,
+                    vt_recover.tcl, pin_places.tcl), the hand-off views and
+                    the register-file report
 eco/                RTL and test patches of ECO 1 and ECO 2
 scripts/            checks of the floorplan, scan chains, clocks, routing, slack
                     and Vt mix, and the GDS merge
-signoff/            sign-off configurations of releases 1.0 to 1.3, the
-                    parts they share, locked limits and open items
+signoff/            sign-off configurations of releases 1.0 to 1.3 and of the
+                    1.6 GHz grade, the parts they share, locked limits and
+                    open items
 runs/               table and records of the layout runs
 tools/              commands and versions of the synthesis, layout, simulation
                     and equivalence tools (tools/README.rst)

@@ -592,3 +592,120 @@ nets_rerouted     <= 76  the 38 nets whose pins change (16 new ones, 9 tie
                          that gain one), and one net moved aside for each,
                          above release 1.2's 0.88
 ================= ====== ==================================================
+
+The 1.6 GHz grade
+-----------------
+
+Release 2.0 is a speed grade of dml_doa for the radar processor's faster
+variant, whose PLL runs at 40 times the 40 MS/s chirp sampling rate: 1.6 GHz,
+a main period of 625 ps. It drops into release 1.3's place: the same function,
+ports, pins and pin order, notched outline, die and memories, the same limits
+but the main period (signoff/dml_doa_1g6.limits.toml), and the same bench. It
+synthesizes release 1.3's RTL (release 1.0's with the patches of ECO 1 and
+ECO 2, as ``make grade-source`` copies it), and no file in rtl/ changes for
+it. Release 1.3 stays the 1.44 GHz part and builds as before; the grade is
+laid out in build/1g6/ by the same scripts with its own settings
+(flow/grade.mk).
+
+Gap at 625 ps
+~~~~~~~~~~~~~
+
+Run 23 timed release 1.3's routed and extracted database (run 22's layout,
+rebuilt byte for byte) at 625 ps at SS, with the functional constraints of the
+grade (uncertainty 20 ps, 5% OCV, the same port budgets), in the flow's own
+timing (``make gap-1.3``). 1,825 setup endpoints fail, by stage
+(scripts/gap_classes.py):
+
+=================================================================== ========= ==========
+class                                                               endpoints worst (ps)
+=================================================================== ========= ==========
+lane multiplier first stage (register-file read to partial product)      1033      -60.3
+compare unit step                                                          167      -52.5
+reduce tree                                                                 45      -52.4
+lane, later stages                                                         191      -48.1
+register-file write port                                                   261      -41.9
+likelihood divider                                                           5      -33.4
+accumulator                                                                 77      -30.4
+steering loader                                                              6      -28.7
+clock gate enable                                                            1      -27.6
+detection ingress                                                           12      -26.9
+sequencer                                                                    6      -24.1
+register block                                                              21      -21.1
+bank or memory read, memory inputs, port registers                           0          -
+=================================================================== ========= ==========
+
+No memory read path, memory input or port register fails: the bank reads and
+the port registers keep their margin at 625 ps. Every failing stage is logic
+between registers, and the worst is 60 ps, a tenth of the period.
+
+Stage budget at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+A stage has 625 ps, less 20 ps of uncertainty, about 24 ps of setup and 66 ps
+of clock to output of SDFHx1 at SS, and about 18 ps that OCV takes from the
+clock paths below their common point; that leaves about 500 ps of logic and
+wire, 70 ps less than at 694 ps, with the 5% late derate inside the delays.
+The SRAM read takes 218 ps plus its 10% derate, 240 ps, in place of the
+flop's 66, which leaves about 320 ps of wire and logic from the memory's
+output to its register; no such path fails. The det_ inputs keep about 350 ps after their 250 ps
+budget, the steer_ inputs 220 ps and the res_ outputs 270 ps, each into or out
+of a single register at the pin.
+
+Means and expected gain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ===================================================
+means                            for the grade
+================================ ===================================================
+SLVT on critical stages          SLVT cells are 15 to 20% faster than their LVT twins
+                                 at SS (NAND2x1, NOR2x1 and XOR2x1 in the kit's
+                                 Liberty), which covers the 12% that the worst stage
+                                 misses by. Release 1.3 has 11.9% SLVT against the
+                                 32% cap. Flops and clock gates stay LVT.
+synthesis for 625 ps             the same script at the grade's constraints: 21.3%
+                                 SLVT, the critical cones mapped for 625 ps
+sizing that changes Vt           KEEP_SIZING_VT = 0: the placement, tree and
+                                 global-route repairs may change a cell's Vt on a
+                                 failing path
+Vt recovery                      after the last repair, SLVT cells with 20 ps of
+                                 slack go back to LVT, the most slack first, each
+                                 timed again just before its swap, down to 27% of
+                                 the cells (flow/vt_recover.tcl)
+placement density                0.56 for the grade against 0.52: its pair tiles
+                                 fill to 50 to 51%, and at 0.52 the placer pushed
+                                 lane 7's registers out of tile 3
+pins                             release 1.3's, placed by flow/pin_places.tcl
+                                 (generated from its DEF), since the placer's own
+                                 pins follow the netlist
+broadcast replication, useful    not used: placed timing met 625 ps with 18 ps to
+skew, macro places               spare and the routed layout met it, so none was
+                                 needed; the outline and macros stay release 1.3's
+RTL re-pipelining                not needed; no patch in eco/ for the grade
+================================ ===================================================
+
+Placement, the tree and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs every stage of the 1.44 GHz flow: scan with the same eight
+chains (GRID_FAULT's register is an ordinary scan flop here), the power grid,
+placement, the clock tree with its port and memory branches, global and
+detailed routing with hold repair, then the spare cells of release 1.2's plan
+(mix, grid and reach) in its own routed layout, since its base layers carry
+their own. The runs that decided the settings are in runs/ (runs 24 to 26):
+
+- Run 24, the 1.44 GHz settings with synthesis at 625 ps and Vt changes in
+  sizing: placed -6.4 ps, routed +7.7 ps setup at SS and +7.2 ps hold at FF,
+  SLVT 31.3%; but the placer put 345 pins elsewhere and changed the order of
+  334, so it is no drop-in.
+- Run 25, release 1.3's pins: routed +6.2 ps and +7.8 ps, but SLVT 35.8%,
+  over the cap, since the repairs behind the tree size all cells together and
+  change Vt on paths that met; and lane 7 kept 89.1% of its registers in tile
+  3, under the floorplan check's 90%.
+- Run 26, Vt recovery to 27% after the last repair and a placement density of
+  0.56: placed +18.0 ps with ideal clocks (the judgement before the tree asks
+  for no worse than -31 ps, 5% of the period), global route with 5 overflowing
+  gcell edges and +1.5 ps after repair, routed +4.2 ps setup at SS and +4.2 ps
+  hold at FF, SLVT 26.7%, lane 7 at 97.8% in its tile.
+
+The last violations would be mended on the routed database by a scripted ECO
+stage, but run 26 routed with none, so that stage is not part of the flow.
