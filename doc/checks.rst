@@ -85,6 +85,11 @@ commit      CI                                                minutes
             of the earlier releases' own checks
 d1a71c7     the function check beside the flow, and the       23.9
             release 1.1 bench left out
+2a2599c     release 1.3's CI with the grade's limits copied   8.6
+            in, timed again on the day of run 27
+6236f1b     the 1.6 GHz grade beside the flow, the function   8.5
+            check at 4 jobs, release 1.3's DEF and the pins
+            in the DEF check
 =========== ================================================= =========
 
 At 4911103 the function check took 11.3 minutes (its mutants 10.6), the flow
@@ -92,6 +97,17 @@ to the GDS 5.5, the early check 5.2, the release 1.1 and 1.3 benches 3.9 and
 4.9, the DEF check's rebuild of ECO 1 and the spares 2.3, and ECO 2 with its
 three checks 3.9. At d1a71c7 the function check ended 11 minutes into the
 run, while the flow was in its early check.
+
+The machine ran the steps two to three times faster on the day of run 27
+than when the first three rows were timed, so release 1.3's CI was timed
+again that day (2a2599c, which adds only the grade's locked limits, since
+without them the lock check fails): 8.6 minutes. With the grade beside the
+flow (6236f1b) CI took 8.5 minutes: the 1.44 GHz flow reached its GDS after
+2.4 minutes and ended with ECO 2's equivalence check at 8.5, the function
+check ended at 6.4, and the grade's steps at 6.3 (its placement at 0.9,
+its early check at 3.1, its final layout at 5.6). The grade's steps end
+before the flow's, so they add nothing to the time, and no check was left
+out for them.
 
 ``make signoff`` runs outside CI. It builds release 1.0 through every stage
 to the GDS, runs ECO 1 on that database to the GDS of release 1.1, adds the

@@ -639,6 +639,74 @@ cluster that lost one gate still offers every other type nearby. A later
 fix should take the nearest free spare of each type from
 build/eco2/spares_used.txt and the spare check's list.
 
+Release 2.0: the 1.6 GHz grade
+------------------------------
+
+Release 2.0 is a speed grade of release 1.3 for a main clock of 1.6 GHz
+(0.625 ns), the radar processor's faster variant (the plan, The 1.6 GHz
+grade). It has release 1.3's function and RTL (release 1.0's with the
+patches of ECO 1 and ECO 2), synthesized and laid out anew for 625 ps, and
+drops into release 1.3's place. The sign-off run of run 27 proves the
+drop-in with a frozen check on release 1.3's DEF, and ``make
+grade-pins-check`` compares every pin with flow/pin_places.tcl.
+
+What stays the same for the integrator:
+
+* the outline, notch and die (252.72 um square), the pins with their layers,
+  places and order, and the LEF's pin shapes;
+* the ports, the registers and their map, the reset scheme, the function
+  and the throughput in cycles (16 a candidate, 12,516 a detection in the
+  bench at 8 lanes);
+* the memories and their places, the power grid and its supply pins on M9;
+* reg_clk at 100 MHz, the scan shift mode at 100 MHz with the same eight
+  chains and ports, and the functional port budgets in ps (det\_ 250 ps,
+  steer\_ 380 ps, res\_ 330 ps, reg\_ 4 ns), so the neighbours keep their
+  delays.
+
+What differs:
+
+* clk runs at 1.6 GHz (0.625 ns) in func, with the same 20 ps setup and 8 ps
+  hold uncertainty and the same derates. The register-port crossings and
+  the asynchronous resets are bounded to one clk period, now 625 ps, and
+  the scan ports of clk to 40% of it, 250 ps.
+* The views are the grade's own: ``make views-1g6`` writes them into
+  build/1g6/views/ from the grade's final database (build/1g6/spare/pnr/),
+  with the same file names and kinds as release 1.3's (each Liberty corner
+  in a session of its own) and the func SDC at 625 ps. The cell is named
+  dml_doa in both, so a top takes one grade's views or the other's.
+* The netlist is new (82,277 synthesized cells, 95,755 placed), so its
+  instance names, hold buffers and spare clusters are its own: an ECO on the
+  grade takes its spares from build/1g6/spare/plan.txt (1,128 spares in 88
+  clusters, none used).
+* GRID_FAULT's register is an ordinary scan flop on chain 6, which is 2,599
+  flops long and inverts, against 2,598 and not inverting in release 1.3;
+  the other chains are as long as before. Test patterns are the grade's own.
+* Timing at the pins, from the sign-off run of run 27 and the clock report:
+
+========================= ==================== ====================
+figure                    release 1.3 (run 22) grade (run 27)
+========================= ==================== ====================
+clk mean arrival, SS      386.7 ps             376.4 ps
+clk mean arrival, FF      238.6 ps             233.4 ps
+reg_clk mean arrival, SS  175.3 ps             179.6 ps
+reg_clk mean arrival, FF  106.9 ps             107.4 ps
+clk skew (sign-off)       38.7 ps              37.3 ps
+port skew (sign-off)      17.2 ps              5.9 ps
+setup, SS                 +11.6 ps at 694 ps   +8.9 ps at 625 ps
+hold, FF, both modes      +6.2 ps              +2.9 ps
+========================= ==================== ====================
+
+* Power and drop at the workload, from the sign-off runs: 185.6 mW at
+  1.6 GHz against 165.1 mW at 1.44 GHz, 112.1 mW of it in the memories at
+  the scaled macro power (101.1 mW), leakage 2.15 mW against 2.02 mW; the
+  static drop is 2.29% on VDD and 1.99% on VSS against 3% (release 1.3:
+  2.09% and 1.82%). The supply must carry about 12% more current.
+* A detection takes 12,516 cycles, 7.82 us at 1.6 GHz against 8.69 us at
+  1.44 GHz.
+
+Release 1.3 stays the 1.44 GHz part; ``make views`` still writes its views
+into build/eco2/views/, and ``make def-check`` rebuilds its DEF byte for byte.
+
 Estimates and what was not run
 ------------------------------
 

@@ -37,7 +37,8 @@ Clocks, resets and test
 ============= ===== ====== ================================================
 port          dir   width  description
 ============= ===== ====== ================================================
-clk           in    1      main clock, 1.44 GHz (0.694 ns)
+clk           in    1      main clock, 1.44 GHz (0.694 ns); 1.6 GHz
+                           (0.625 ns) in the speed grade of release 2.0
 reg_clk       in    1      register-port clock, 100 MHz, asynchronous to clk
 rst_n         in    1      reset of the clk domain, active low, asynchronous
 reg_rst_n     in    1      reset of the reg_clk domain, active low, asynchronous

@@ -620,18 +620,18 @@ timing (``make gap-1.3``). 1,825 setup endpoints fail, by stage
 class                                                               endpoints worst (ps)
 =================================================================== ========= ==========
 lane multiplier first stage (register-file read to partial product)      1033      -60.3
-compare unit step                                                          167      -52.5
-reduce tree                                                                 45      -52.4
-lane, later stages                                                         191      -48.1
-register-file write port                                                   261      -41.9
-likelihood divider                                                           5      -33.4
-accumulator                                                                 77      -30.4
-steering loader                                                              6      -28.7
-clock gate enable                                                            1      -27.6
-detection ingress                                                           12      -26.9
-sequencer                                                                    6      -24.1
-register block                                                              21      -21.1
-bank or memory read, memory inputs, port registers                           0          -
+compare unit step                                                         167      -52.5
+reduce tree                                                                45      -52.4
+lane, later stages                                                        191      -48.1
+register-file write port                                                  261      -41.9
+likelihood divider                                                          5      -33.4
+accumulator                                                                77      -30.4
+steering loader                                                             6      -28.7
+clock gate enable                                                           1      -27.6
+detection ingress                                                          12      -26.9
+sequencer                                                                   6      -24.1
+register block                                                             21      -21.1
+bank or memory read, memory inputs, port registers                          0          -
 =================================================================== ========= ==========
 
 No memory read path, memory input or port register fails: the bank reads and
@@ -647,9 +647,9 @@ clock paths below their common point; that leaves about 500 ps of logic and
 wire, 70 ps less than at 694 ps, with the 5% late derate inside the delays.
 The SRAM read takes 218 ps plus its 10% derate, 240 ps, in place of the
 flop's 66, which leaves about 320 ps of wire and logic from the memory's
-output to its register; no such path fails. The det_ inputs keep about 350 ps after their 250 ps
-budget, the steer_ inputs 220 ps and the res_ outputs 270 ps, each into or out
-of a single register at the pin.
+output to its register; no such path fails. The det\_ inputs keep about
+350 ps after their 250 ps budget, the steer\_ inputs 220 ps and the res\_
+outputs 270 ps, each into or out of a single register at the pin.
 
 Means and expected gain
 ~~~~~~~~~~~~~~~~~~~~~~~

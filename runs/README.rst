@@ -35,6 +35,11 @@ run commit or state                         stage reached WNS   TNS hold overflo
 20  796ef22, release 1.1, make signoff      GDS, sign-off +11.6 0   +6.2 0        0         63,867
 21  35d65b9, release 1.2, make signoff      GDS, sign-off +11.6 0   +6.2 0        0         63,867
 22  2794200, release 1.3, make signoff      GDS, sign-off +11.6 0   +6.2 0        0         63,867
+23  16ea2fb, release 1.3 timed at 625 ps    timing only   -60.3 -   +6.2 0        0         63,867
+24  grade, 1.44 GHz settings, Vt free       GDS           +7.7  0   +7.2 1        0         63,867
+25  grade, release 1.3's pins               GDS, sign-off +8.9  0   +4.8 4        0         63,867
+26  grade, Vt recovery, density 0.56        GDS           +4.2  0   +4.2 5        0         63,867
+27  df0daae, release 2.0, make signoff      GDS, sign-off +8.9  0   +2.9 5        0         63,867
 === ======================================= ============= ===== === ==== ======== ========= ======
 
 Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
@@ -58,6 +63,11 @@ cells). The records are:
   checkout of both releases)
 - ``21_spares.rst`` (run 21, spare cells and release 1.2, make signoff from a clean
   checkout)
+- ``23_gap_1g6.rst`` (release 1.3's failing endpoints at 625 ps, by stage)
+- ``24_grade_first.rst``, ``25_grade_pins.rst`` and ``26_grade_vt.rst`` (the
+  1.6 GHz grade's three layouts, the failed ones too)
+- ``27_signoff_1g6.rst`` (release 2.0, make signoff from a clean checkout, and
+  the grade against release 1.3)
 - ``22_eco2.rst`` (run 22, ECO 2 on the spare cells and release 1.3, make signoff from a
   clean checkout)
 
@@ -75,17 +85,31 @@ Run 22 rebuilt releases 1.0 to 1.2 (their final DEFs equal run 21's,
 runs/21_final_def.sha256) and made ECO 2 on the spare cells, with the stage
 judged first by group in the working folder on the same cones.
 
+Run 23 timed release 1.3's routed layout at the 1.6 GHz grade's 625 ps in
+the flow's own timing; its WNS is the worst of 1,825 failing endpoints (TNS
+not taken), and its hold is release 1.3's. Runs 24 to 26 lay out the grade
+in the working folder (six threads); their WNS and hold are the flow's
+extracted timing but for run 25, whose sign-off run left out the function
+checks, and their overflow is the gcell edges left after the global
+route's repair (the detailed router finished each without violation). Run
+27 rebuilt releases 1.0 to 1.3 (their final DEFs equal runs 21 and 22's) and
+signed off the grade, whose layout equals run 26's.
+
 The layout picture ``doc/dml_doa.png`` is that of release 1.3 (run 22,
-``make eco2-picture``), and ``doc/spares.png`` marks the spare clusters of
-release 1.2.
+``make eco2-picture``), ``doc/spares.png`` marks the spare clusters of
+release 1.2, and ``doc/dml_doa_1g6.png`` is the 1.6 GHz grade's (run 27,
+``make grade-picture``).
 
 ``signoff.csv`` holds the figures of run 20's sign-off runs of releases 1.0
-and 1.1, run 21's of release 1.2 and run 22's of release 1.3, written by
-``signoff run --record`` (make signoff SIGNOFF_FLAGS=--record).
+and 1.1, run 21's of release 1.2, run 22's of release 1.3 and run 27's of
+the 1.6 GHz grade, written by ``signoff run --record`` (make signoff
+SIGNOFF_FLAGS=--record). ``22_final_def.sha256`` holds release 1.3's final
+DEF for the DEF check.
 ``12_signoff.json``, ``14_signoff.json``, ``18_signoff.json``,
 ``20_signoff.json``, ``20_signoff_eco1.json``, ``21_signoff_spare.json`` and
-``22_signoff_eco2.json`` are short excerpts of the whole sign-off runs'
-report.json (verdict, figures, each check's status and its failing items),
+``22_signoff_eco2.json``, ``25_signoff_1g6_partial.json`` (every check but
+the function group) and ``27_signoff_1g6.json`` are short excerpts of the
+sign-off runs' report.json (verdict, figures, each check's status and its failing items),
 written by ``scripts/signoff_excerpt.py``, and ``22_bench_release.json`` is
 the excerpt of the release 1.3 bench on the release 1.2 RTL, which fails as
 it must.

@@ -14,6 +14,21 @@ dml_doa,setup_slack_ns,0.011628
 dml_doa,synth_cells,78414
 dml_doa,timed_endpoints,76972
 dml_doa,wire_length_um,901735
+dml_doa_1g6,bench_candidate_cycles,16
+dml_doa_1g6,bench_detection_cycles,12516
+dml_doa_1g6,cell_area_um2,15428.1
+dml_doa_1g6,core_area_um2,62780.3
+dml_doa_1g6,die_area_um2,63867.4
+dml_doa_1g6,excepted_endpoints,240
+dml_doa_1g6,exceptions,14
+dml_doa_1g6,hold_slack_ns,0.00285
+dml_doa_1g6,max_delays_ns,0.625
+dml_doa_1g6,period_ns,0.625
+dml_doa_1g6,power_mw,185.636
+dml_doa_1g6,setup_slack_ns,0.008873
+dml_doa_1g6,synth_cells,82277
+dml_doa_1g6,timed_endpoints,76976
+dml_doa_1g6,wire_length_um,882143
 dml_doa_eco1,bench_candidate_cycles,16
 dml_doa_eco1,bench_detection_cycles,12516
 dml_doa_eco1,cell_area_um2,14996.1
