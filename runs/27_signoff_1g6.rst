@@ -17,6 +17,13 @@ route check, hold report (3,593 hold buffers) and spare check with the used
 spares; its equivalence check ended EQUIVALENT. This closes the gap of run
 22, whose own route and spare checks failed on the flow before 4911103.
 
+Then ``make signoff-1.3`` ran in the same clone and build folder (34.3
+minutes, exit 0): it rebuilt nothing, gave SIGNOFF PASS for
+signoff/dml_doa_eco2.toml (31 checks passed, the record check within 2% of
+run 22's figures: setup +11.629 ps, hold +6.244 ps), and passed release
+1.3's own checks and equivalence again. Its bench took 33.3 s
+(runs/27_signoff_eco2.json).
+
 The grade
 ---------
 

@@ -108,7 +108,8 @@ DEF for the DEF check.
 ``12_signoff.json``, ``14_signoff.json``, ``18_signoff.json``,
 ``20_signoff.json``, ``20_signoff_eco1.json``, ``21_signoff_spare.json`` and
 ``22_signoff_eco2.json``, ``25_signoff_1g6_partial.json`` (every check but
-the function group) and ``27_signoff_1g6.json`` are short excerpts of the
+the function group), ``27_signoff_1g6.json`` and ``27_signoff_eco2.json``
+(make signoff-1.3 after run 27) are short excerpts of the
 sign-off runs' report.json (verdict, figures, each check's status and its failing items),
 written by ``scripts/signoff_excerpt.py``, and ``22_bench_release.json`` is
 the excerpt of the release 1.3 bench on the release 1.2 RTL, which fails as
