@@ -709,3 +709,87 @@ their own. The runs that decided the settings are in runs/ (runs 24 to 26):
 
 The last violations would be mended on the routed database by a scripted ECO
 stage, but run 26 routed with none, so that stage is not part of the flow.
+
+The low-power revision
+----------------------
+
+Release 1.4 is a low-power revision of the 1.44 GHz part. The radar processor
+carries four estimators, so their power counts four times, and the revision
+must draw at most 125 mW on the bench's workload against release 1.3's
+165.1 mW (signoff/dml_doa_lp.limits.toml). It drops into release 1.3's place:
+the same function, ports, pins and pin order, notched outline, die and
+memories, the same limits with the power goal added, and the same bench. It
+synthesizes release 1.3's RTL with one more patch, eco/low_power_rtl.patch,
+which ``make lp-source`` applies to a copy after those of ECO 1 and ECO 2. No
+file in rtl/ changes, and releases 1.0 to 1.3 and the grade build as before.
+The revision is laid out in build/lp/ by the same scripts with its own
+settings (flow/lp.mk).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Of release 1.3's 165.1 mW, 101.1 mW is in the 14 memories. 45 mW of that is
+the drop analysis's macro power (4, 2.5 and 1.5 mW an instance), which the
+sign-off adds to every memory whatever it does, so no design change moves it.
+The other 56 mW comes from the kit's memory views. They charge about 1.35 pJ
+on each edge of a macro's clk pin whether ce_in is set or not, and in
+release 1.3 every memory clock runs free. The steering banks are read once in
+a 16-cycle slot (ce_in is high 6.2% of the workload's cycles), and the
+detection buffer and the result queue far less often.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each wrapper gets one more clock gate, u_macro_gate, between clk and the
+macro's clk pin. Its enable is enable_q, the registered request that drives
+ce_in, and its test enable is scan_en like every other gate. A request made in
+cycle t is registered into enable_q, address, write data and write enable at
+the edge that ends cycle t, and the macro takes it at the edge that ends cycle
+t + 1. The gate's latch is open while clk is low in cycle t + 1 and passes
+exactly that edge. So the macro sees every edge on which it is accessed and
+no other, and the wrapper's request-to-data latency stays three cycles.
+
+Some cases, worked through:
+
+- Back-to-back accesses keep enable_q high, and the gate passes an edge in
+  every cycle, as the free clock did.
+- A read or write in the cycle after an idle one: enable_q rises after the
+  edge that ends the request's cycle, the latch takes it in the low phase, and
+  the next edge reaches the macro with the access at its pins.
+- A read leaves rd_out as it is until the next read, with or without clock
+  edges between, and the read data register loads only in the cycle after a
+  read, as before.
+- A steering load holds all eight banks and writes them in turn, one beat a
+  cycle, so a bank's gate opens in the cycles of its own writes.
+- Shift (scan_en at 1) opens every gate, so the macros are clocked in every
+  shift cycle as in release 1.3. Capture with scan_en at 0 clocks a macro only
+  where the captured enable_q is set.
+- No reset reaches enable_q, as in release 1.3. A reset holds every request
+  low, so enable_q and the gate are closed from the second cycle of a reset,
+  and the first access after it opens the gate as any access after an idle
+  cycle does.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The tree is built as in release 1.3. The gates' clock pins are held off the
+tree while it is built, in place of the memories' clock pins. Each gate is
+then moved to its memory's clock pin and fed from the net above the leaf
+buffer of its wrapper's write-data gate, where release 1.3 fed the memory's
+own buffer, and that buffer now follows the gate. A memory is therefore still
+clocked from one level above its wrapper's registers, one gate delay later
+than in release 1.3. In run 22 the memories were 58 to 124 ps ahead of their
+wrappers' registers at SS and at least 40 ps at FF, so the gate's delay (about
+15 ps at FF and 30 ps at SS) leaves them ahead, which the macros' 50 ps input
+hold needs. The gate's enable comes from enable_q on a leaf of the same
+wrapper, which the early gate clock leaves about 450 ps at SS. The read path
+from the memory to the read data register loses the gate's delay. The gated
+memory clocks stay outside the tree's balance, as the memory clocks were
+before, and the clock report gives each memory's arrival against its
+wrapper's registers at both corners.
+
+Repairs behind the tree leave the clock network alone in the revision: every
+buffer, inverter and gate from the clock ports to the registers, and the nets
+between them, is dont_touch during the repairs after the tree and after global
+routing. In the grade a setup repair cloned the south port branch's buffer,
+which moved 180 port registers onto a clone fed from the trunk.
