@@ -100,3 +100,48 @@ scan-sim-broken: $(SCAN_INPUTS)
 	    || { grep -v warning $(SCAN)/broken/sim.log | tail -20; echo "scan-sim-broken: failed for another reason"; exit 1; }
 	@grep -E '^chain $(SCAN_CUT_CHAIN) on|SCAN FAIL' $(SCAN)/broken/sim.log
 	@echo "scan-sim-broken: the cut chain $(SCAN_CUT_CHAIN) failed, as it must"
+
+# Gated memory clocks of release 1.4's wrappers under random traffic
+
+MACRO_GATE := $(BUILD)/macro_gate
+MACRO_GATE_RTL ?= $(addprefix $(LP_SOURCE)/rtl/,clock_gate.sv sram_256x128.sv sram_256x64.sv sram_128x64.sv)
+MACRO_GATE_SEED ?= 1
+MACRO_GATE_WRAPPERS = $(filter sram_%.sv,$(notdir $(MACRO_GATE_RTL)))
+MACRO_GATE_SIM = $(SIM) $(RTL_MODELS) $(XCHECK)/models/lvt/asap7sc7p5t_SEQ_*.v tb/macro_gate_tb.sv \
+    --top macro_gate_tb --seed $(MACRO_GATE_SEED)
+MACRO_GATE_INPUTS = $(MACRO_GATE_RTL) tb/macro_gate_tb.sv $(RTL_MODELS) $(XCHECK)/models/models.done
+
+.PHONY: macro-gate-check macro-gate-mutant
+
+macro-gate-check: $(MACRO_GATE_INPUTS)
+	@mkdir -p $(MACRO_GATE)
+	$(MACRO_GATE_SIM) $(MACRO_GATE_RTL) > $(MACRO_GATE)/sim.log 2>&1 || { tail -20 $(MACRO_GATE)/sim.log; exit 1; }
+	@grep -q 'MACRO GATE PASS' $(MACRO_GATE)/sim.log || { tail -20 $(MACRO_GATE)/sim.log; exit 1; }
+	@grep -E '^sram_|MACRO GATE PASS' $(MACRO_GATE)/sim.log
+
+# Each mutant rewires u_macro_gate in a copy of every wrapper and must fail on the clock edges.
+# With the enable tied high the gate passes every edge, and with the unregistered request it
+# passes the edge before the access instead of the access's own.
+define macro_gate_mutant
+	rm -rf $(MACRO_GATE)/$(1)
+	@mkdir -p $(MACRO_GATE)/$(1)
+	@test -n "$(MACRO_GATE_WRAPPERS)" || { echo "macro-gate-mutant: no wrapper in MACRO_GATE_RTL"; exit 1; }
+	cp $(MACRO_GATE_RTL) $(MACRO_GATE)/$(1)/
+	for wrapper in $(MACRO_GATE_WRAPPERS); do \
+	    sed -i "/u_macro_gate/,/);/ s/\.enable\( *\)(enable_q)/.enable\1($(2))/" $(MACRO_GATE)/$(1)/$$wrapper; \
+	    sed -n '/u_macro_gate/,/);/p' $(MACRO_GATE)/$(1)/$$wrapper | grep -q "\.enable *($(2))" \
+	        || { echo "macro-gate-mutant: no gate enable to rewire in $$wrapper"; exit 1; }; \
+	done
+	@if $(MACRO_GATE_SIM) $(addprefix $(MACRO_GATE)/$(1)/,$(notdir $(MACRO_GATE_RTL))) \
+	    > $(MACRO_GATE)/$(1)/sim.log 2>&1; then \
+	    echo "macro-gate-mutant: the $(1) mutant passed"; exit 1; \
+	fi
+	@grep -q 'MACRO GATE FAIL.*macro clock edges' $(MACRO_GATE)/$(1)/sim.log \
+	    || { tail -20 $(MACRO_GATE)/$(1)/sim.log; echo "macro-gate-mutant: $(1) failed for another reason"; exit 1; }
+	@grep 'MACRO GATE FAIL' $(MACRO_GATE)/$(1)/sim.log
+endef
+
+macro-gate-mutant: $(MACRO_GATE_INPUTS)
+	$(call macro_gate_mutant,enable_high,1'b1)
+	$(call macro_gate_mutant,request,req)
+	@echo "macro-gate-mutant: both broken gates failed, as they must"
