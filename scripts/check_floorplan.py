@@ -188,6 +188,9 @@ def main():
                         help="a routed layout: fillers are left out, and utilization and tile density, "
                              "which the plan sets for placement, are printed but not judged")
     parser.add_argument("--spares", metavar="PREFIX", help="name prefix of spare flops, which no chain holds")
+    parser.add_argument("--slvt-def", metavar="DEF",
+                        help="final layout of a flow that recovers Vt after its last repair, whose cells "
+                             "give the SLVT share in place of the checked layout's")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -433,8 +436,14 @@ def main():
         note(f"scan chains: {len(stitched)} flops stitched, {len(chains)} chains start at scan_in")
 
     # threshold voltages
-    standard = [name for name in cells if components[name][0].endswith(("_L", "_SL")) and not components[name][0].startswith("TAPCELL")]
-    slvt = sum(components[name][0].endswith("_SL") for name in standard)
+    vt_cells = components
+    if args.slvt_def:
+        vt_cells = {name: item for name, item in parse_def(args.slvt_def)["components"].items()
+                    if not item[0].startswith("FILLER")}
+        note(f"SLVT share from the final layout {args.slvt_def}, since Vt is recovered after the last repair")
+    standard = [name for name, item in vt_cells.items()
+                if item[0].endswith(("_L", "_SL")) and not item[0].startswith(("TAPCELL", "FILLER"))]
+    slvt = sum(vt_cells[name][0].endswith("_SL") for name in standard)
     share = 100.0 * slvt / max(1, len(standard))
     note(f"SLVT: {slvt} of {len(standard)} cells, {share:.1f}%")
     if share > args.slvt_limit:
