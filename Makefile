@@ -39,6 +39,9 @@ include flow/eco2.mk
 # the 1.6 GHz speed grade
 include flow/grade.mk
 
+# the low-power revision of the 1.44 GHz part
+include flow/lp.mk
+
 # A stage reruns when the sum of its inputs (files, settings and the sum of the stage
 # before) changes; file dates alone do not count.
 define content_sum
@@ -143,7 +146,7 @@ $(STAMPS)/clock_tree.sum: $(STAMPS)/repair_timing.sum $(RESULTS)/9_repair_timing
 $(RESULTS)/10_clock_tree.odb: $(STAMPS)/clock_tree.sum
 	$(call layout_stage,clock_tree,$(RESULTS)/9_repair_timing.odb,LOAD_CORNERS=1)
 
-$(STAMPS)/repair_clock.sum: $(STAMPS)/clock_tree.sum $(RESULTS)/10_clock_tree.odb flow/repair_clock.tcl FORCE
+$(STAMPS)/repair_clock.sum: $(STAMPS)/clock_tree.sum $(RESULTS)/10_clock_tree.odb flow/repair_clock.tcl flow/clock_lock.tcl FORCE
 	$(call content_sum,$(REPAIR_VARS))
 
 $(RESULTS)/11_repair_clock.odb: $(STAMPS)/repair_clock.sum
@@ -152,7 +155,7 @@ $(RESULTS)/11_repair_clock.odb: $(STAMPS)/repair_clock.sum
 # routing
 route: $(RESULTS)/13_detail_route.odb
 
-$(STAMPS)/global_route.sum: $(STAMPS)/repair_clock.sum $(RESULTS)/11_repair_clock.odb flow/global_route.tcl $(VT_RECOVER_SCRIPT) FORCE
+$(STAMPS)/global_route.sum: $(STAMPS)/repair_clock.sum $(RESULTS)/11_repair_clock.odb flow/global_route.tcl flow/clock_lock.tcl $(VT_RECOVER_SCRIPT) FORCE
 	$(call content_sum,$(ROUTE_VARS) $(REPAIR_VARS))
 
 $(RESULTS)/12_global_route.odb: $(STAMPS)/global_route.sum
@@ -197,11 +200,12 @@ route-check: $(REPORTS)/final_tns.txt scripts/route_check.py
 	    --detail-route-log $(DETAIL_ROUTE_LOG) --pending signoff/pending
 
 # insertion delay and skew of the trees
+CLOCK_SUMMARY_FLAGS ?= --ports-on-branches
 clock-report: $(REPORTS)/clock_summary.txt
 
 $(REPORTS)/clock_summary.txt: $(RESULTS)/final.odb flow/report_clock.tcl flow/port_registers.tcl scripts/clock_summary.py $(VIEWS_SPEF)
 	$(call layout_stage,report_clock,$(RESULTS)/final.odb,$(POST_CTS) $(FINAL_SPEF))
-	python3 scripts/clock_summary.py $(REPORTS)/clock_arrivals.txt --out $@
+	python3 scripts/clock_summary.py $(REPORTS)/clock_arrivals.txt $(CLOCK_SUMMARY_FLAGS) --out $@
 
 # Vt mix of the final netlist, taps and fillers left out
 vt-check: $(RESULTS)/final.v
@@ -242,14 +246,18 @@ clean:
 include tools/equivalence.mk tools/sim.mk
 
 
-# everything that CI runs: the model, then the function of release 1.0 and the 1.6 GHz grade
-# beside the 1.44 GHz flow, which stops at its first failure, and the result of all three. The
-# flow takes 8 threads, the grade 6 and the function check 4 jobs, most of them while the other
-# two wait on single-threaded steps.
+# everything that CI runs: the model, then the function of release 1.0, the 1.6 GHz grade and
+# the low-power revision beside the 1.44 GHz flow, which stops at its first failure, and the
+# result of all four. The flow takes 8 threads, the grade 3 and the revision 4, within the
+# machine's 15 cores; the function check's 4 jobs run in the first minutes, while the layouts
+# are in synthesis. The thread count does not change a layout (run 29).
 .PHONY: ci ci-flow signoff
 FUNCTION_LOG = $(BUILD)/signoff_function.log
 GRADE_LOG = $(BUILD)/ci_grade.log
+LP_LOG = $(BUILD)/ci_lp.log
 FUNCTION_JOBS = 4
+CI_GRADE_THREADS = 3
+CI_LP_THREADS = 4
 
 ci:
 	python3 model/test_model.py
@@ -259,15 +267,18 @@ ci:
 	@mkdir -p $(BUILD)
 	signoff run signoff/dml_doa.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function \
 	    -j $(FUNCTION_JOBS) > $(FUNCTION_LOG) 2>&1 & function=$$!; \
-	$(MAKE) ci-grade > $(GRADE_LOG) 2>&1 & grade=$$!; \
-	trap 'kill $$function $$grade 2> /dev/null' EXIT; \
+	$(MAKE) ci-grade GRADE_THREADS=$(CI_GRADE_THREADS) > $(GRADE_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) ci-lp LP_THREADS=$(CI_LP_THREADS) > $(LP_LOG) 2>&1 & lp=$$!; \
+	trap 'kill $$function $$grade $$lp 2> /dev/null' EXIT; \
 	$(MAKE) ci-flow; flow=$$?; \
-	wait $$function; function_status=$$?; wait $$grade; grade_status=$$?; trap - EXIT; \
+	wait $$function; function_status=$$?; wait $$grade; grade_status=$$?; wait $$lp; lp_status=$$?; trap - EXIT; \
 	echo "function check of release 1.0 (beside the flow):"; cat $(FUNCTION_LOG); \
 	echo "the 1.6 GHz grade (beside the flow):"; cat $(GRADE_LOG); \
+	echo "the low-power revision (beside the flow):"; cat $(LP_LOG); \
 	[ $$flow -eq 0 ] || { echo "ci: the flow or one of its checks failed"; exit 1; }; \
 	[ $$function_status -eq 0 ] || { echo "ci: the function check failed"; exit 1; }; \
-	[ $$grade_status -eq 0 ] || { echo "ci: the grade's flow or one of its checks failed"; exit 1; }
+	[ $$grade_status -eq 0 ] || { echo "ci: the grade's flow or one of its checks failed"; exit 1; }; \
+	[ $$lp_status -eq 0 ] || { echo "ci: the low-power revision's flow or one of its checks failed"; exit 1; }
 
 # The release 1.1 bench is left to the release 1.3 one, which runs all of ECO 1's tests on RTL
 # with ECO 1's patch, and to the DEF check, since that patch synthesizes to the signed-off layout.
@@ -285,15 +296,16 @@ ci-flow:
 	$(MAKE) def-check pins-check
 	$(MAKE) eco2-route-check eco2-spare-check eco2-equiv
 
-# Sign-off of release 2.0, the 1.6 GHz grade: releases 1.0 to 1.3 rebuilt to their GDS, their
-# final DEFs compared with those that runs 21 and 22 signed off, the project's own checks on
-# release 1.3's layout and its equivalence, then the grade built and signed off, with its own
-# checks and equivalence. signoff-1.0 to signoff-1.3 sign off the earlier releases. Each check
-# runs even when one before it failed, and the target fails at the end.
+# Sign-off of release 1.4, the low-power revision: releases 1.0 to 1.3 and the grade rebuilt to
+# their GDS, their final DEFs compared with those that runs 21, 22 and 27 signed off, the
+# project's own checks on release 1.3's layout and its equivalence, then release 1.4 built and
+# signed off, with its own checks, its equivalence and the memory clock gates' bench.
+# signoff-1.0 to signoff-1.3 and signoff-2.0 sign off the earlier releases. Each check runs even
+# when one before it failed, and the target fails at the end.
 SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report route-usage
 # SIGNOFF_FLAGS=--record has the runs write their figures to runs/signoff.csv after a change that moves them.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 def-check
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 def-check
 
 # $(call signoff_run,CONFIG): the whole run, whose log must end in SIGNOFF PASS
 define signoff_run
@@ -318,12 +330,29 @@ signoff:
 	$(MAKE) def-check || failed="$$failed def-check"; \
 	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
 	$(MAKE) eco2-equiv || failed="$$failed eco2-equiv"; \
-	$(MAKE) grade grade-views || failed="$$failed grade"; \
+	$(MAKE) grade || failed="$$failed grade"; \
+	$(MAKE) grade-def-check || failed="$$failed grade-def-check"; \
+	$(MAKE) lp lp-views || failed="$$failed lp"; \
+	$(call signoff_run,dml_doa_lp); \
+	$(MAKE) lp-power-report || failed="$$failed lp-power-report"; \
+	$(MAKE) lp-checks || failed="$$failed lp-checks"; \
+	$(MAKE) lp-placed-check || failed="$$failed lp-placed-check"; \
+	$(MAKE) lp-pins-check || failed="$$failed lp-pins-check"; \
+	$(MAKE) lp-equiv || failed="$$failed lp-equiv"; \
+	$(MAKE) macro-gate-check macro-gate-mutant || failed="$$failed macro-gate-check"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# release 2.0, the 1.6 GHz grade
+signoff-2.0:
+	$(MAKE) grade grade-views
+	failed=""; \
 	$(call signoff_run,dml_doa_1g6); \
 	$(MAKE) grade-checks || failed="$$failed grade-checks"; \
+	$(MAKE) grade-placed-check || failed="$$failed grade-placed-check"; \
 	$(MAKE) grade-pins-check || failed="$$failed grade-pins-check"; \
 	$(MAKE) grade-equiv || failed="$$failed grade-equiv"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	$(MAKE) grade-def-check || failed="$$failed grade-def-check"; \
+	if [ -n "$$failed" ]; then echo "make signoff-2.0: failed:$$failed"; exit 1; fi
 
 signoff-1.3:
 	$(MAKE) eco2 eco2-views
@@ -355,6 +384,19 @@ signoff-1.1:
 	$(call signoff_run,dml_doa_eco1); \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff-1.1: failed:$$failed"; exit 1; fi
+
+# Workload power by class, unit and memory from a sign-off run's per-instance power and
+# activities (POWER_RUN names the run's folder under build/signoff, POWER_NETLIST the netlist
+# that it judged)
+.PHONY: power-report
+POWER_RUN ?= dml_doa_eco2
+POWER_NETLIST ?= $(ECO2_RESULTS)/final.v
+POWER_TITLE ?= Power of release 1.3 on the bench workload
+power-report: scripts/power_report.py
+	python3 scripts/power_report.py --instances $(BUILD)/signoff/$(POWER_RUN)/power/instances.tsv \
+	    --activity $(BUILD)/signoff/$(POWER_RUN)/activity/activity.tcl --netlist $(POWER_NETLIST) \
+	    --report $(BUILD)/signoff/$(POWER_RUN)/report.json --title "$(POWER_TITLE)" \
+	    --out $(BUILD)/signoff/$(POWER_RUN)_power.rst
 
 # Load of one clock leaf net (LEAF_NET) at SS and FF, for a fix that adds a sink to it
 .PHONY: leaf-report

@@ -161,3 +161,65 @@ edge, the SRAM read path and the single port register at each pin.
        genuine grid neighbour.
      - Bench run grids with the endfire grid and detection. Model
        self-check of the same case.
+
+Low-power revision
+------------------
+
+The changed plan of release 1.4 (the plan, The low-power revision) was
+reviewed once against the requirements and that plan alone, before its first
+layout. The review worked through the memory's setup and hold with the gate in
+its clock path at SS and FF, an access after an idle cycle and back-to-back
+accesses, the steering load, shift and capture, each reset alone, and the
+gated clocks in the tree's balance. It found these sound: the access after an
+idle cycle (the gate's latch takes enable_q in the low phase and passes the
+next edge), back-to-back accesses, write and read of one address in turn, the
+gate's enable timing (about 450 ps at SS), the read path at SS, the steering
+load, shift and capture, each reset alone, the port registers' skew and the
+three-cycle latency of the wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LP-1
+     - The saving rests on the power analysis charging each memory's clk pin
+       at the gated rate. That pin is driven by a buffer that the flow adds
+       behind the gate, which no RTL simulation has, and a power analysis
+       that gives unannotated clock pins the clock's rate would charge all
+       14 pins in full and report about 165 mW.
+     - high
+     - No change to the design. The sign-off takes its activities from a
+       simulation of the final netlist, so every pin of the gate and the
+       buffer is annotated.
+     - The sign-off power check on the revision's layout, and
+       ``make lp-power-report``, which gives each memory's clk pin rate
+       (steering banks 1.78e8 toggles a second, 6.2% of clk, in run 28).
+       Release 1.3's run with free memory clocks gives 165.1 mW.
+   * - LP-2
+     - The gate's delay comes off the memory's lead over its wrapper's
+       registers. A lead of 40 ps at FF less about 16 ps leaves 24 ps, and
+       the 50 ps input hold then needs buffers on many of the 1,546 memory
+       inputs, in tiles that are already over their density.
+     - medium
+     - The gate takes the feed one level above the wrapper's registers, as
+       the memory's buffer did, and the clock report prints each memory's
+       lead over its wrapper's registers and over the earliest of them.
+     - make clock-report and make hold-report on the revision's layout
+       (run 29: 28 hold buffers on memory inputs), and hold at FF in the
+       sign-off.
+   * - LP-3
+     - Nothing checks that the gate passes exactly the edges of the
+       accesses. With its enable tied high the block works and only the
+       power shows it, so the bench cannot tell.
+     - low
+     - A testbench of the three wrappers, tb/macro_gate_tb.sv, counts the
+       memory clock's edges in every cycle against ce_in and checks the read
+       data against a reference memory, with shift phases.
+     - make macro-gate-check in CI, which also runs two broken gates
+       (enable tied high, enable from the unregistered request) and
+       requires both to fail.

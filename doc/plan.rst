@@ -728,14 +728,84 @@ settings (flow/lp.mk).
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-Of release 1.3's 165.1 mW, 101.1 mW is in the 14 memories. 45 mW of that is
-the drop analysis's macro power (4, 2.5 and 1.5 mW an instance), which the
-sign-off adds to every memory whatever it does, so no design change moves it.
-The other 56 mW comes from the kit's memory views. They charge about 1.35 pJ
-on each edge of a macro's clk pin whether ce_in is set or not, and in
-release 1.3 every memory clock runs free. The steering banks are read once in
-a 16-cycle slot (ce_in is high 6.2% of the workload's cycles), and the
-detection buffer and the result queue far less often.
+We grouped the sign-off's per-instance power of release 1.3 (run 27's rebuild
+of run 22's layout, signed off by ``make signoff-1.3``) by class and by unit
+with ``make power-report`` (scripts/power_report.py). The table sums to the
+sign-off's 165.11 mW.
+
+====================================== ====== ========
+class                                  cells  mW
+====================================== ====== ========
+memories, drop analysis's fixed part       14    45.00
+memories, the views' own power             14    56.11
+clock tree, trunk and branch buffers        9     0.32
+clock tree, memory clock buffers           14     0.37
+clock tree, other buffers               2,017     8.69
+clock gates                               290     0.21
+registers on a free clock               6,407    17.67
+registers behind a gate                11,881     4.01
+hold buffers                            3,593     0.10
+repair buffers                          9,488     7.66
+other logic                            57,744    24.97
+total                                              165.11
+====================================== ====== ========
+
+The 45 mW is the macro power of the drop analysis (4, 2.5 and 1.5 mW an
+instance), which the sign-off adds to every memory whatever it does, so no
+design change moves it. The other 56.11 mW comes from the kit's memory views.
+They charge 1.35 pJ on each edge of a macro's clk pin whether ce_in is set or
+not, and in release 1.3 every memory clock runs free at 1.44 GHz. The duty of
+each memory is the share of the workload's cycles with ce_in high:
+
+====================== ======== ========== ===================== ======== =========
+memories               views mW ce_in duty accesses a detection  gated mW saving mW
+====================== ======== ========== ===================== ======== =========
+steering banks (8)        32.08     0.0619                 774.7     2.97     29.11
+detection buffer (4)      16.02   0.000626                   7.8     0.53     15.49
+result queue (2)           8.01   0.000156                   2.0     0.26      7.75
+total                     56.11                                      3.76     52.35
+====================== ======== ========== ===================== ======== =========
+
+A steering bank is read once in each 16-cycle slot, so its duty is about
+1/16. The detection buffer and the result queue are used a few times in a
+detection of 12,516 cycles. "Gated" is what the views would draw with the
+clock passed in access cycles alone (internal power times the duty, leakage
+unchanged).
+
+The rest is spread thinly. By unit, the eight lanes draw 38.5 mW, of which
+the multipliers' partial products take 17.2 mW, the product sums 3.7 mW and
+the register-file slices 14.9 mW (storage rows 5.4, read ports 6.2, write
+ports 3.3). The compare unit draws 3.1 mW, the reduce tree 2.2 mW and the
+sequencer 1.0 mW. The clock tree's 9.6 mW is mostly its 1,630 leaf buffers.
+Registers on a free clock draw 17.7 mW: 605 in each lane (1.8 mW a lane), 384
+in the reduce tree (1.2 mW) and 510 in the sequencer (1.0 mW). The 3,593 hold
+buffers draw 0.10 mW, and leakage is 2.02 mW, 1.80 mW of it in the memory
+views.
+
+Means and budget
+~~~~~~~~~~~~~~~~
+
+=========================================== ============ ==========================================
+means                                        gain (mW)    taken or left, and why
+=========================================== ============ ==========================================
+gate on each memory's clock in its wrapper   52.4         taken; costs 14 gates and a gate delay in
+                                                          each memory clock, see below
+memory clock buffers behind those gates      0.35         taken with the gates
+gates on registers that load every cycle     under 0.5    left; the lanes, reduce tree and sequencer
+                                                          compute in about 98% of the workload's
+                                                          cycles, so a gate would rarely close
+operand isolation of the lanes' multipliers  unknown      left; the 16-cycle slot uses the products
+                                                          of most cycles, and the goal is met
+                                                          without it
+fewer hold buffers                           under 0.1    left; they draw 0.10 mW in all
+Vt changes for leakage                       under 0.2    left; the cells leak 0.22 mW
+=========================================== ============ ==========================================
+
+With the memory gates the estimate is 165.1 - 52.4 - 0.35 = 112.4 mW, about
+12.6 mW under the goal. That margin covers the new synthesis, placement and
+tree, which move the other classes by a few milliwatts. The memory figures
+rest on the kit's typical-only memory views, so they are estimates, and the
+gain from gating a memory clock rests on how those views charge the clk pin.
 
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~

@@ -26,13 +26,23 @@ proc location_um {x y} {
 }
 
 # Memories stay off the tree while it is built and join it one level above their
-# wrapper registers afterwards.
+# wrapper registers afterwards. With MACRO_CLOCK_GATES set, each memory is clocked through
+# the gate in its wrapper, and that gate's clock pin is held off the tree in its place.
+set macro_gates [expr {[info exists ::env(MACRO_CLOCK_GATES)] && $::env(MACRO_CLOCK_GATES)}]
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm clk]
+    if {$macro_gates} {
+        set wrapper [string range [$inst getName] 0 [expr {[string last u_macro [$inst getName]] - 1}]]
+        set gate [$block findInst ${wrapper}u_macro_gate.u_cell]
+        if {$gate eq "NULL" || [[$gate findITerm GCLK] getNet] ne [$iterm getNet]} {
+            error "Clock tree: [$inst getName] is not clocked by the gate of its wrapper"
+        }
+        set iterm [$gate findITerm CLK]
+    }
     if {[$iterm getNet] ne [clock_net clk]} {
-        error "Clock tree: [$inst getName] is not clocked from clk"
+        error "Clock tree: [[$iterm getInst] getName] is not clocked from clk"
     }
     $iterm disconnect
     lappend macro_pins $iterm
@@ -143,11 +153,12 @@ foreach name [concat clk_root clk_centre [lmap branch [dict keys $branch_pins] {
 
 # Each memory gets a clock buffer of its own at its clock pin, fed from the net above the
 # leaf buffer of its wrapper's write data gate. The memory is then clocked about a cell
-# delay ahead of the wrapper's registers, which its 50 ps input hold needs.
+# delay ahead of the wrapper's registers, which its 50 ps input hold needs. A memory's
+# clock gate takes that feed and moves to the clock pin, ahead of the buffer.
 set macro_cell $::env(CLOCK_MACRO_CELL)
 foreach iterm $macro_pins {
-    set macro [$iterm getInst]
-    set wrapper [string range [$macro getName] 0 [expr {[string last u_macro [$macro getName]] - 1}]]
+    set inst [$iterm getInst]
+    set wrapper [string range [$inst getName] 0 [expr {[string last u_macro [$inst getName]] - 1}]]
     set gate [$block findInst ${wrapper}u_wdata_gate.u_cell]
     if {$gate eq "NULL"} { error "Clock tree: no write data gate in wrapper $wrapper" }
     set net [[$gate findITerm CLK] getNet]
@@ -157,8 +168,12 @@ foreach iterm $macro_pins {
         }
     }
     $iterm connect $net
-    lassign [$iterm getAvgXY] found x y
+    set macro [$block findInst ${wrapper}u_macro]
+    lassign [[$macro findITerm clk] getAvgXY] found x y
     if {!$found} { error "Clock tree: no place for the clock pin of [$macro getName]" }
+    if {$macro_gates} {
+        $inst setLocation $x $y
+    }
     set pin [get_pins [string map {\\ {}} [$macro getName]]/clk]
     insert_buffer -buffer_cell $macro_cell -load_pins $pin -location [location_um $x $y] \
         -buffer_name clk_macro -net_name clk_macro

@@ -54,6 +54,9 @@ export HOLD_SLACK_MARGIN = 2
 export ROUTE_HOLD_SLACK_MARGIN = 3
 PLACE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED KEEP_SIZING_VT
 REPAIR_VARS = TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_HOLD_SLACK_MARGIN
+# Repairs behind the tree leave the clock network alone when LOCK_CLOCK_NETWORK is 1. Settings
+# that a release leaves unset stay out of its sums, so that its stages are not redone.
+REPAIR_VARS += $(if $(LOCK_CLOCK_NETWORK),LOCK_CLOCK_NETWORK)
 
 # clock tree
 export MIN_CLOCK_LAYER = M4
@@ -63,6 +66,9 @@ export CLOCK_CLUSTER_SIZE = 24
 export CLOCK_CLUSTER_DIAMETER = 40
 export CLOCK_MACRO_CELL = BUFx12_ASAP7_75t_L
 CLOCK_VARS = MIN_CLOCK_LAYER CLOCK_ROOT_CELL CLOCK_BUFFERS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_MACRO_CELL
+# Memories clocked through the gates in their wrappers (MACRO_CLOCK_GATES = 1), and no copies
+# of clock buffers by the tree builder (CLOCK_GATE_COPIES = 0)
+CLOCK_VARS += $(if $(MACRO_CLOCK_GATES),MACRO_CLOCK_GATES) $(if $(CLOCK_GATE_COPIES),CLOCK_GATE_COPIES)
 
 # routing
 export ROUTE_ADJUST_M2 = 0.5

@@ -11,9 +11,18 @@ read_sdc $::env(SDC_FILE)
 
 report_worst_slack -max
 report_worst_slack -min
+# With LOCK_CLOCK_NETWORK set, the repairs leave the built tree as it is.
+set lock_clock [expr {[info exists ::env(LOCK_CLOCK_NETWORK)] && $::env(LOCK_CLOCK_NETWORK)}]
+if {$lock_clock} {
+    source flow/clock_lock.tcl
+    lock_clock_network
+}
 repair_design
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+if {$lock_clock} {
+    unlock_clock_network
+}
 detailed_placement
 check_placement
 global_connect

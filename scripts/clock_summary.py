@@ -38,6 +38,8 @@ def main():
     parser.add_argument("arrivals")
     parser.add_argument("--port-window", type=float, default=30.0,
                         help="largest distance of a port register from the port registers' mean, ps")
+    parser.add_argument("--ports-on-branches", action="store_true",
+                        help="fail unless every port register hangs from a port branch (port_*)")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -81,6 +83,11 @@ def main():
                              f"({verdict} {args.port_window:.0f})")
                 if window > args.port_window:
                     failures.append(f"{corner}: port registers {window:.1f} ps from their mean")
+            stray = [row for row in registers if row[2] == "port" and not row[3].startswith("port_")]
+            lines.append(f"    port registers off the port branches: {len(stray)}")
+            if stray and args.ports_on_branches:
+                failures.append(f"{corner}: {len(stray)} port registers hang from other branches, "
+                                f"such as {stray[0][4]} on {stray[0][3]}")
 
             # memories against the registers of their own wrapper
             memories = [row for row in rows if row[0] == corner and row[1] == clock and row[2] == "memory"]
@@ -90,8 +97,11 @@ def main():
                 if not own:
                     failures.append(f"{corner}: no wrapper registers found for {memory[4]}")
                     continue
+                earliest = min(row[5] for row in rows if row[0] == corner and row[1] == clock
+                               and row[2] in ("register", "port") and row[4].startswith(wrapper))
                 lines.append(f"    memory {memory[4]:48s} {memory[6]:6.1f}, "
-                             f"{statistics.mean(own) - memory[6]:5.1f} ahead of its wrapper's registers")
+                             f"{statistics.mean(own) - memory[6]:5.1f} ahead of its wrapper's registers, "
+                             f"{earliest - memory[5]:5.1f} early ahead of the earliest")
         lines.append("")
 
     for failure in failures:
