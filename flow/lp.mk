@@ -24,9 +24,10 @@ $(LP_SOURCE)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(LP_PATCHES) 
 LP_THREADS ?= 6
 
 # What the plan changes for the revision: the memories' clock gates take the feed that the
-# memories took, the tree builder makes no copies of clock buffers, and repairs behind the tree
-# leave the clock network alone.
-LP_SETTINGS ?= MACRO_CLOCK_GATES=1 CLOCK_GATE_COPIES=0 LOCK_CLOCK_NETWORK=1
+# memories took, the tree builder makes no copies of clock buffers, repairs behind the tree
+# leave the clock network alone, and placement aims at a density of 0.56, since at 0.52 lane 6
+# kept only 89% of its registers in tile 3 (run 29).
+LP_SETTINGS ?= MACRO_CLOCK_GATES=1 CLOCK_GATE_COPIES=0 LOCK_CLOCK_NETWORK=1 PLACE_DENSITY=0.56
 
 # the 1.44 GHz flow's targets, run in the revision's folder on its RTL
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) LP=$(LP) THREADS=$(LP_THREADS) RESULTS=$(LP_RESULTS) \
