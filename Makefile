@@ -128,7 +128,7 @@ $(STAMPS)/detail_place.sum: $(STAMPS)/repair_design.sum $(RESULTS)/7_repair_desi
 $(RESULTS)/8_detail_place.odb: $(STAMPS)/detail_place.sum
 	$(call layout_stage,detail_place,$(RESULTS)/7_repair_design.odb)
 
-$(STAMPS)/repair_timing.sum: $(STAMPS)/detail_place.sum $(RESULTS)/8_detail_place.odb flow/repair_timing.tcl FORCE
+$(STAMPS)/repair_timing.sum: $(STAMPS)/detail_place.sum $(RESULTS)/8_detail_place.odb flow/repair_timing.tcl flow/port_buffers.tcl FORCE
 	$(call content_sum,$(PLACE_VARS) $(REPAIR_VARS))
 
 $(RESULTS)/9_repair_timing.odb: $(STAMPS)/repair_timing.sum
@@ -146,7 +146,7 @@ $(STAMPS)/clock_tree.sum: $(STAMPS)/repair_timing.sum $(RESULTS)/9_repair_timing
 $(RESULTS)/10_clock_tree.odb: $(STAMPS)/clock_tree.sum
 	$(call layout_stage,clock_tree,$(RESULTS)/9_repair_timing.odb,LOAD_CORNERS=1)
 
-$(STAMPS)/repair_clock.sum: $(STAMPS)/clock_tree.sum $(RESULTS)/10_clock_tree.odb flow/repair_clock.tcl flow/clock_lock.tcl FORCE
+$(STAMPS)/repair_clock.sum: $(STAMPS)/clock_tree.sum $(RESULTS)/10_clock_tree.odb flow/repair_clock.tcl flow/clock_lock.tcl flow/port_buffers.tcl FORCE
 	$(call content_sum,$(REPAIR_VARS))
 
 $(RESULTS)/11_repair_clock.odb: $(STAMPS)/repair_clock.sum
@@ -155,7 +155,7 @@ $(RESULTS)/11_repair_clock.odb: $(STAMPS)/repair_clock.sum
 # routing
 route: $(RESULTS)/13_detail_route.odb
 
-$(STAMPS)/global_route.sum: $(STAMPS)/repair_clock.sum $(RESULTS)/11_repair_clock.odb flow/global_route.tcl flow/clock_lock.tcl $(VT_RECOVER_SCRIPT) FORCE
+$(STAMPS)/global_route.sum: $(STAMPS)/repair_clock.sum $(RESULTS)/11_repair_clock.odb flow/global_route.tcl flow/clock_lock.tcl flow/port_buffers.tcl $(VT_RECOVER_SCRIPT) FORCE
 	$(call content_sum,$(ROUTE_VARS) $(REPAIR_VARS))
 
 $(RESULTS)/12_global_route.odb: $(STAMPS)/global_route.sum

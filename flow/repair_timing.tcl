@@ -4,7 +4,16 @@ source flow/load.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
+# With KEEP_PORT_BUFFERS set, no repair removes the buffer at a port.
+set keep_ports [expr {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)}]
+if {$keep_ports} {
+    source flow/port_buffers.tcl
+    hold_port_buffers
+}
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+if {$keep_ports} {
+    release_port_buffers
+}
 detailed_placement
 check_placement
 
