@@ -13,42 +13,54 @@ Running
 -------
 
 CI runs ``make ci`` through ``.ci/run``. After the model's checks it starts
-the sign-off command's function check of release 1.0 and the 1.6 GHz
-grade's own CI steps, and runs the 1.44 GHz flow beside them, since none
-reads what another writes. The flow stops at its first failure, and CI fails
-at the end if the flow, the function check or the grade failed. The flow
-takes 8 threads, the grade 6 and the function check 4 jobs. The steps are
-these.
+the sign-off command's function check of release 1.0, the 1.6 GHz grade's
+own CI steps and those of the low-power revision (release 1.4), and runs the
+1.44 GHz flow beside them, since none reads what another writes. The flow
+stops at its first failure, and CI fails at the end if the flow, the
+function check, the grade or the revision failed. The flow takes 8 threads,
+the grade 3 and the revision 4, within the machine's 15 cores; the function
+check's 4 jobs run in the first minutes, while the layouts are in synthesis.
+The thread count does not change a layout (run 29). The steps are these.
 
 1. The model's self-checks and the slot check.
 2. The case generator, whose output must equal tests/cases byte for byte.
 3. ``signoff run signoff/dml_doa.toml --only
-   lock,design,bench,mutants,coverage``, beside steps 5 to 13.
-4. The grade (``make ci-grade``), beside steps 5 to 13: its sources at
+   lock,design,bench,mutants,coverage``, beside steps 6 to 14.
+4. The grade (``make ci-grade``), beside steps 6 to 14: its sources at
    0.625 ns, synthesis and placement, ``signoff run
    signoff/dml_doa_1g6.toml --early`` on its placed DEF, its placed slack,
-   the clock tree, routing and the spare cells to its final layout, its
+   the clock tree, routing and the spare cells to its final layout, the
+   floorplan and scan check on its placed DEF (the SLVT share judged on the
+   final cells, since the grade recovers Vt after its last repair), its
    route check and pins check, and the equivalence check of its final
    netlist.
-5. Synthesis of the design at full size, placement, the clock tree, global
+5. The low-power revision (``make ci-lp``), beside steps 6 to 14: its
+   sources, ``signoff run signoff/dml_doa_lp.toml --only
+   lock,design,bench``, the memory clock gate bench and its two broken
+   gates, synthesis and placement, ``signoff run --early`` on its placed
+   DEF, its placed slack and the floorplan and scan check on its placed
+   DEF, the clock tree, routing and the spare cells to its final layout, its
+   route check and pins check, and the equivalence check of its final
+   netlist.
+6. Synthesis of the design at full size, placement, the clock tree, global
    and detailed routing, fillers and the GDS.
-6. The floorplan and scan check on the placed design, and
+7. The floorplan and scan check on the placed design, and
    ``signoff run --early`` on its DEF.
-7. The placed slack, then the route check, which times the routed layout at
+8. The placed slack, then the route check, which times the routed layout at
    SS and FF on extracted parasitics and fails on overflow, a router
    violation or negative slack that signoff/pending does not list.
-8. The Vt mix of the final netlist.
-9. The four-state reset check on the RTL and the synthesized netlist, and
-   the LANES elaboration check.
-10. The scan shift simulation on the final netlist.
-11. ECO 2's bench: the patched copy of the sources (``make eco2-source``)
+9. The Vt mix of the final netlist.
+10. The four-state reset check on the RTL and the synthesized netlist, and
+    the LANES elaboration check.
+11. The scan shift simulation on the final netlist.
+12. ECO 2's bench: the patched copy of the sources (``make eco2-source``)
     and ``signoff run signoff/dml_doa_eco2.toml --only lock,design,bench``.
-12. The final DEFs of releases 1.0 to 1.3, rebuilt by ECO 1, the spare stage
+13. The final DEFs of releases 1.0 to 1.3, rebuilt by ECO 1, the spare stage
     and ECO 2 on the release database, compared with the checksums of the
     DEFs that runs 21 and 22 signed off (``make def-check``), and the pins
     of release 1.0's DEF against the grade's place_pin file (``make
     pins-check``).
-13. The route check on ECO 2's layout (``make eco2-route-check``), the spare
+14. The route check on ECO 2's layout (``make eco2-route-check``), the spare
     check with the used spares (``make eco2-spare-check``), and the
     equivalence check of its final netlist, the last of the flow, against
     the patched RTL (``make eco2-equiv``).
@@ -120,17 +132,22 @@ four-state reset check, the floorplan and scan check (with ``--routed``, and
 the spare flops left out of the chains by name), the Vt mix, clock insertion
 delay and skew, the routed timing, the hold buffers by class and the spare
 check with the used spares, and the equivalence check of the ECO 2 netlist
-(``make eco2-equiv``). Last it builds the 1.6 GHz grade and its views, runs
-the whole sign-off command on signoff/dml_doa_1g6.toml, the same own checks
-on the grade's layout (``make grade-checks``), its pins check and its
-equivalence check. The register-file report comes with each set of views.
-Every step runs even when one before it failed, and the target fails at the
-end if any of them failed or the sign-off run did not pass. ``make
-signoff-1.3`` runs the whole sign-off command on release 1.3 with its own
-checks, and ``make signoff-1.0``, ``make signoff-1.1`` and ``make
-signoff-1.2`` sign off the earlier releases in the same way (release 1.0
-with the global-route usage of each pair tile as well, which needs the
-segments of a full global route).
+(``make eco2-equiv``). It builds the 1.6 GHz grade and checks its final DEF
+against run 27's (``make grade-def-check``). Last it builds release 1.4 and
+its views, runs the whole sign-off command on signoff/dml_doa_lp.toml, the
+power report from that run (``make lp-power-report``), the same own checks
+on its layout (``make lp-checks``), the floorplan and scan check on its
+placed DEF, its pins check, its equivalence check and the memory clock gate
+bench with its broken gates. The register-file report comes with each set of
+views. Every step runs even when one before it failed, and the target fails
+at the end if any of them failed or the sign-off run did not pass. ``make
+signoff-2.0`` signs off the grade with its own checks, its placed check, its
+pins check, its equivalence check and the DEF check, ``make signoff-1.3``
+runs the whole sign-off command on release 1.3 with its own checks, and
+``make signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2`` sign off
+the earlier releases in the same way (release 1.0 with the global-route
+usage of each pair tile as well, which needs the segments of a full global
+route).
 
 ``make views`` writes the hand-off views of release 1.3 from the ECO 2
 database into build/eco2/views/ (the GDS is build/eco2/pnr/final.gds): the
@@ -226,6 +243,32 @@ grade-pins-check`` compares its pins with flow/pin_places.tcl, and ``make
 grade-equiv`` proves its final netlist equal to its RTL. ``make gap-1.3``
 times release 1.3 at 625 ps and sorts the failing endpoints by stage.
 
+The low-power revision
+----------------------
+
+signoff/dml_doa_lp.toml signs off release 1.4. It includes the revision's
+locked limits (those of the 1.44 GHz part with the goal of at most 125 mW),
+the shared macros, crossings and exceptions, and the 1.44 GHz modes
+(signoff/dml_doa.modes.toml). The design description is the patched copy
+that ``make lp-source`` writes to build/lp/source/ (release 1.3's sources
+with eco/low_power_rtl.patch), so the unchanged bench runs on the revision's
+RTL and its workload gives the power. A [frozen] table on release 1.3's
+final DEF keeps ports, pins, pin order and outline, and the six deliberate
+faults of ECO 2 are its [[fault]] entries, planted in the revision's
+sources.
+
+``make lp`` builds the revision in build/lp with the 1.44 GHz flow's targets
+and its own settings (flow/lp.mk), ``make views-lp`` writes its views,
+``make lp-checks`` runs the own checks below on its final layout (the same
+list as the grade's; its clock report also fails when a port register hangs
+from any branch but a port branch), ``make lp-placed-check`` runs the
+floorplan and scan check on its placed DEF, ``make lp-pins-check`` compares
+its pins with flow/pin_places.tcl, ``make lp-equiv`` proves its final
+netlist equal to its RTL, and ``make lp-power-report`` groups the sign-off's
+power of the revision by class, unit and memory. ``make macro-gate-check``
+runs the memory clock gate bench on the revision's wrappers, and ``make
+macro-gate-mutant`` the same bench on two broken gates, which must fail.
+
 The project's own checks
 ------------------------
 
@@ -303,7 +346,9 @@ means something. The last column says what runs it, where "both" stands for
      - make eco-equiv, in make ci
    * - clock summary
      - Arrivals without the fast corner, and arrivals without port
-       registers.
+       registers. With ``--ports-on-branches``, run 28's arrivals (156 port
+       registers on a copy of the west port branch's buffer fed from the
+       trunk) and the grade's (180 on the trunk).
      - make clock-report, in make signoff
    * - Vt mix of the final netlist
      - A limit of 5% against the netlist's 11.4% SLVT.
@@ -367,6 +412,26 @@ means something. The last column says what runs it, where "both" stands for
        differ from the committed place_pin file).
      - scripts/pin_places.py (make grade-pins-check and make pins-check),
        in both
+   * - floorplan and scan check with the final cells' Vt
+     - The grade's placed DEF given as its own final layout with
+       ``--slvt-def`` (32.6% SLVT).
+     - scripts/check_floorplan.py (make grade-placed-check), in both
+   * - final DEF of the grade
+     - A checksum file with one digit changed.
+     - make grade-def-check, in make signoff
+   * - power report
+     - A missing file, a power table or activity file cut short or with an
+       unreadable line, a power table with an instance that the netlist
+       lacks, a netlist cut short, and a report.json whose total power was
+       raised by 1%.
+     - scripts/power_report.py (make lp-power-report), in make signoff
+   * - memory clock gate bench
+     - Release 1.3's wrappers, whose memory clocks run free (an edge with
+       ce_in low in cycle 5), and the two broken gates of make
+       macro-gate-mutant (enable tied high, enable from the unregistered
+       request). A copy whose read data register's gate was tied high
+       failed on read data that changed with no read.
+     - make macro-gate-check and make macro-gate-mutant, in both
    * - gap classes
      - A gap report cut short (no count line), and one with a line that is
        no report line.

@@ -209,9 +209,11 @@ three-cycle latency of the wrappers.
      - The gate takes the feed one level above the wrapper's registers, as
        the memory's buffer did, and the clock report prints each memory's
        lead over its wrapper's registers and over the earliest of them.
-     - make clock-report and make hold-report on the revision's layout
-       (run 29: 28 hold buffers on memory inputs), and hold at FF in the
-       sign-off.
+     - make clock-report and make hold-report on the revision's layout. In
+       runs 30 and 31 the memories lead their wrappers' registers by 27.6 to
+       56.0 ps at FF (release 1.3: 33.3 to 73.7 ps), and the hold repair put
+       12 buffers on 8 of the 1,546 memory inputs (release 1.3: none). Hold
+       at FF in the sign-off run.
    * - LP-3
      - Nothing checks that the gate passes exactly the edges of the
        accesses. With its enable tied high the block works and only the

@@ -858,8 +858,39 @@ memory clocks stay outside the tree's balance, as the memory clocks were
 before, and the clock report gives each memory's arrival against its
 wrapper's registers at both corners.
 
-Repairs behind the tree leave the clock network alone in the revision: every
-buffer, inverter and gate from the clock ports to the registers, and the nets
-between them, is dont_touch during the repairs after the tree and after global
-routing. In the grade a setup repair cloned the south port branch's buffer,
-which moved 180 port registers onto a clone fed from the trunk.
+In the grade, 180 south port registers hang from copies of their branch
+buffer that are fed from a leaf of the trunk. The tree builder made those
+copies (it copies clock buffers to share out their loads), and it made five
+in the revision's first layout (run 28), which took 156 port registers off
+their branch. The revision's tree is built without copies of clock buffers,
+and repairs behind the tree leave the clock network alone: every buffer,
+inverter and gate from the clock ports to the registers, and the nets
+between them, is dont_touch during the repairs after the tree and after
+global routing. The clock report fails on any port register that hangs from
+a branch other than its edge's.
+
+Layout of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The revision runs every stage of the 1.44 GHz flow on its own netlist: scan
+with the same eight chains (GRID_FAULT's register is an ordinary scan flop
+here, as in the grade), the power grid, placement, the clock tree with its
+port and memory branches, global and detailed routing with hold repair, then
+the spare cells of release 1.2's plan in its own routed layout. Its settings
+(flow/lp.mk) are MACRO_CLOCK_GATES, CLOCK_GATE_COPIES = 0,
+LOCK_CLOCK_NETWORK and a placement density of 0.56. The runs that set them:
+
+- Run 28, the gates and the clock lock alone: 112.9 mW in a whole sign-off
+  run, with every check but the record passing, but the tree builder's
+  copies of branch buffers took 156 port registers off their branch.
+- Run 29, no copies: every port register on its branch, but lane 6 kept
+  only 89% of its registers in tile 3, under the floorplan check's 90%.
+- Run 30, a placement density of 0.56: placed +22.9 ps with ideal clocks
+  (the judgement before the tree allows down to -35 ps, 5% of the period),
+  global route with no edge short of tracks and +9.1 ps after repair,
+  routed +11.7 ps setup at SS and +6.3 ps hold at FF, lane 6 at 95.6% in
+  its tile.
+
+The last violations would be mended on the routed database by a scripted
+ECO stage, but run 30 routed with none, so that stage is not part of the
+revision's flow.

@@ -127,3 +127,7 @@ Observations
   it walks past the clone to the trunk. The repair was not stopped from
   cloning clock buffers. All 283 port registers stay within 5.5 ps of their
   mean at SS and 6.2 ps at FF, and the sign-off run's port skew is 5.9 ps.
+  Run 28 corrected the diagnosis: the clone and seven more copies of that
+  buffer are already in the grade's database after the tree stage
+  (build/1g6/pnr/10_clock_tree.odb), made by the tree builder (CTS-0908),
+  not by a repair.
