@@ -878,7 +878,8 @@ here, as in the grade), the power grid, placement, the clock tree with its
 port and memory branches, global and detailed routing with hold repair, then
 the spare cells of release 1.2's plan in its own routed layout. Its settings
 (flow/lp.mk) are MACRO_CLOCK_GATES, CLOCK_GATE_COPIES = 0,
-LOCK_CLOCK_NETWORK and a placement density of 0.56. The runs that set them:
+LOCK_CLOCK_NETWORK, KEEP_PORT_BUFFERS and a placement density of 0.56. The
+runs that set them:
 
 - Run 28, the gates and the clock lock alone: 112.9 mW in a whole sign-off
   run, with every check but the record passing, but the tree builder's
@@ -891,6 +892,18 @@ LOCK_CLOCK_NETWORK and a placement density of 0.56. The runs that set them:
   routed +11.7 ps setup at SS and +6.3 ps hold at FF, lane 6 at 95.6% in
   its tile.
 
-The last violations would be mended on the routed database by a scripted
-ECO stage, but run 30 routed with none, so that stage is not part of the
-revision's flow.
+- Run 31, make signoff from a clean checkout: the sign-off failed on one
+  port, reg_addr[3], whose buffer the setup repair before the tree had
+  removed. The repairs now keep every port buffer (KEEP_PORT_BUFFERS).
+- Run 32, the port buffers kept: routed with one endpoint 0.83 ps short of
+  setup at SS in the flow's extracted timing (res_tready to a result
+  register, through four hold buffers), where the sign-off found +6.3 ps.
+
+The last misses are mended on the routed database by a scripted ECO stage
+(flow/eco_timing.tcl, after the spare cells). It extracts the routed
+layout at both corners and lets the setup repair swap cells to another
+threshold voltage alone, with a margin of 2 ps. A swap keeps the cell's
+footprint and pins, so every wire stays as routed, and the stage fails if a
+cell was added or changed in any other way. In run 32 it swapped four hold
+buffers on that path to SLVT, for +5.2 ps of setup and hold unchanged at
++6.5 ps. The ECO's layout is the revision's final layout.

@@ -51,24 +51,55 @@ lp-route: lp-source
 lp-layout: lp-source
 	$(LP_MAKE) gds
 
-# spare cells by release 1.2's plan in the revision's routed layout, which then is its final
-# layout
+# Spare cells by release 1.2's plan in the revision's routed layout, then the last setup misses
+# of the flow's extracted timing mended by threshold swaps (flow/eco_timing.tcl), which keep
+# every wire. The ECO's layout is the revision's final layout.
+LP_ECO := $(LP)/eco_timing
+LP_ECO_RESULTS := $(LP_ECO)/pnr
+LP_ECO_SETUP_MARGIN = 2
+
+$(LP_ECO)/spef/$(TOP)_%.spef: $(LP_SPARE_RESULTS)/final.odb flow/view_spef.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$< THREADS=$(LP_THREADS) CORNER=$* EXTRACTION_MODEL=$(VIEWS_EXTRACTION_MODEL_$*) SPEF_OUT=$@ \
+	    $(LAYOUT) flow/view_spef.tcl > $(@D)/spef_$*.log 2>&1 || { tail -20 $(@D)/spef_$*.log; exit 1; }
+	grep -q '^\*D_NET' $@
+
+$(LP_ECO_RESULTS)/final.odb: $(LP_SPARE_RESULTS)/final.odb $(LP_ECO)/spef/$(TOP)_slow.spef $(LP_ECO)/spef/$(TOP)_fast.spef \
+                             flow/eco_timing.tcl flow/load.tcl
+	@mkdir -p $(LP_ECO_RESULTS)/logs $(LP_ECO_RESULTS)/reports
+	$(POST_CTS) KEEP_SIZING_VT=0 THREADS=$(LP_THREADS) INPUT_DB=$< RESULTS=$(LP_ECO_RESULTS) REPORTS=$(LP_ECO_RESULTS)/reports \
+	    SPEF_SLOW=$(LP_ECO)/spef/$(TOP)_slow.spef SPEF_FAST=$(LP_ECO)/spef/$(TOP)_fast.spef ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) \
+	    $(LAYOUT) flow/eco_timing.tcl > $(LP_ECO_RESULTS)/logs/eco_timing.log 2>&1 \
+	    || { tail -20 $(LP_ECO_RESULTS)/logs/eco_timing.log; exit 1; }
+	grep 'ECO:' $(LP_ECO_RESULTS)/logs/eco_timing.log
+
+$(LP_ECO_RESULTS)/final.def $(LP_ECO_RESULTS)/final.v: $(LP_ECO_RESULTS)/final.odb
+
+$(LP_ECO_RESULTS)/final.gds: $(LP_ECO_RESULTS)/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --out $@ > $(LP_ECO_RESULTS)/logs/merge_gds.log 2>&1 \
+	    || { tail -20 $(LP_ECO_RESULTS)/logs/merge_gds.log; exit 1; }
+
 lp: lp-source
 	$(LP_MAKE) spare
+	$(MAKE) --no-print-directory $(LP_ECO_RESULTS)/final.gds
 
 # any target of the 1.44 GHz flow in the revision's folder: make lp-make LP_TARGETS="..."
 .PHONY: lp-make
 lp-make: lp-source
 	$(LP_MAKE) $(LP_TARGETS)
 
-# The revision's views and checks on its final layout (with the spares). Its results are never
-# remade from other stages (-o). The spare cells stay out of the scan chains, so the scan
-# checks leave out cells of the spare prefix and count them.
+# The revision's views and checks on its final layout (the ECO's). Its results are never remade
+# from other stages (-o). The spare cells stay out of the scan chains, so the scan checks leave
+# out cells of the spare prefix and count them. The ECO routes nothing, so the route check reads
+# the logs of the spare stage's routes.
 LP_VIEWS := $(LP)/views
-LP_FINAL_MAKE = $(LP_MAKE) RESULTS=$(LP_SPARE_RESULTS) REPORTS=$(LP_SPARE_RESULTS)/reports \
+LP_FINAL_MAKE = $(LP_MAKE) RESULTS=$(LP_ECO_RESULTS) REPORTS=$(LP_ECO_RESULTS)/reports \
     VIEWS=$(LP_VIEWS) SYN=$(LP)/syn HOLD_TREE_DB=$(LP_RESULTS)/11_repair_clock.odb \
-    CHECK_DEF=$(LP_SPARE_RESULTS)/final.def CHECK_FLAGS="--routed --spares $(SPARE_PREFIX)" ROUTE_LOG=spares.log \
+    CHECK_DEF=$(LP_ECO_RESULTS)/final.def CHECK_FLAGS="--routed --spares $(SPARE_PREFIX)" \
+    LOGS=$(LP_SPARE_RESULTS)/logs ROUTE_LOG=spares.log \
+    SPARE_RESULTS=$(LP_ECO_RESULTS) SPARE_REPORTS=$(LP_ECO_RESULTS)/reports \
     SCAN_TRACE_FLAGS="--spares $(SPARE_PREFIX)" PICTURE=$(LP)/dml_doa.png \
+    $(foreach file,final.odb final.def final.v final.gds,-o $(LP_ECO_RESULTS)/$(file)) \
     $(foreach file,final.odb final.def final.v final.gds 13_detail_route.odb,-o $(LP_SPARE_RESULTS)/$(file)) \
     -o $(LP)/syn/dml_doa.v
 
@@ -104,12 +135,12 @@ lp-equiv: lp
 	$(LP_FINAL_MAKE) equiv
 
 lp-pins-check: lp
-	python3 scripts/pin_places.py --def $(LP_SPARE_RESULTS)/final.def --check flow/pin_places.tcl
+	python3 scripts/pin_places.py --def $(LP_ECO_RESULTS)/final.def --check flow/pin_places.tcl
 
 # the revision's workload power by class, unit and memory, from its sign-off run
 .PHONY: lp-power-report
 lp-power-report:
-	$(MAKE) power-report POWER_RUN=dml_doa_lp POWER_NETLIST=$(LP_SPARE_RESULTS)/final.v \
+	$(MAKE) power-report POWER_RUN=dml_doa_lp POWER_NETLIST=$(LP_ECO_RESULTS)/final.v \
 	    POWER_TITLE="Power of release 1.4 on the bench workload"
 
 # The revision's placed layout against the floorplan and scan targets

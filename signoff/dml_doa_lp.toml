@@ -2,7 +2,7 @@ include = ["signoff/dml_doa_lp.limits.toml", "signoff/dml_doa.common.toml", "sig
 
 # Release 1.4: the low-power revision of the 1.44 GHz part, release 1.3's RTL with each
 # memory clocked through a gate in its wrapper, synthesized and laid out at 0.694 ns with the
-# spare cells of release 1.2's plan. The bench is release 1.3's.
+# spare cells of release 1.2's plan and a last ECO of threshold swaps. The bench is release 1.3's.
 design = "$lp/source/design.json"
 
 # The revision's build folder; a copy of it can be judged with -D lp=FOLDER.
@@ -11,8 +11,8 @@ lp = "build/lp"
 
 [files]
 synth = "$lp/syn/dml_doa.v"
-def = "$lp/spare/pnr/final.def"
-gds = "$lp/spare/pnr/final.gds"
+def = "$lp/eco_timing/pnr/final.def"
+gds = "$lp/eco_timing/pnr/final.gds"
 
 # A drop-in for release 1.3: the same ports, pins, pin order and outline as its layout.
 [frozen]
