@@ -180,7 +180,9 @@ returned by the wrapper in cycle t + 3. The kit's behavioural models write by
 OR, and fakeram7_128x64 has none, so the project keeps its own model of each
 macro with the testbench. The macros' Liberty views are typical only, so the
 slow and fast corners derate them by 10%, and every figure that rests on them
-is an estimate.
+is an estimate. In release 1.4 each wrapper also passes its macro's clock
+through a clock gate, so that the macro is clocked only on the edges of its
+accesses (see The low-power revision).
 
 The detection buffer is single ported. The ingress always wins its bank, and
 it writes one bank a cycle, so the snapshot load reads the other three and
@@ -339,7 +341,9 @@ wrapper's write-data gate, so a memory is clocked one buffer level above its
 wrapper's registers. That puts it 40 to 62 ps ahead of them at FF, because the
 macros' 50 ps input hold would otherwise need buffers on all 1,546 memory
 inputs, and the read path gains that time. ``make clock-report`` prints these
-figures from the arrival at every register and memory pin.
+figures from the arrival at every register and memory pin. In release 1.4
+the wrapper's memory clock gate takes that feed, and the memory's buffer
+follows the gate (see The low-power revision).
 
 Timing budget
 -------------

@@ -151,7 +151,8 @@ lp-placed-check: lp-source
 # The revision in CI, beside the 1.44 GHz flow and the grade: its flow through detailed routing
 # to its final layout with the spares, the constraints' early check, the placed slack and the
 # floorplan and scan check on its placed layout, the route check, its pins, the equivalence of
-# its final netlist with its RTL and the memory clock gates' bench
+# its final netlist with its RTL and the memory clock gates' bench (with cell models of its own,
+# since the 1.44 GHz flow builds build/xcheck at the same time)
 .PHONY: ci-lp
 ci-lp: lp-source
 	$(LP_MAKE) place
@@ -159,7 +160,7 @@ ci-lp: lp-source
 	$(LP_MAKE) report check
 	python3 scripts/placed_slack.py $(LP_RESULTS)/reports/placed_slack.txt --pending signoff/pending
 	signoff run signoff/dml_doa_lp.toml --only lock,design,bench --out $(BUILD)/signoff/lp_function -j 2
-	$(MAKE) macro-gate-check macro-gate-mutant
+	$(MAKE) macro-gate-check macro-gate-mutant XCHECK=$(LP)/xcheck MACRO_GATE=$(LP)/macro_gate
 	$(MAKE) lp
 	$(MAKE) lp-route-check lp-pins-check
 	$(MAKE) lp-equiv

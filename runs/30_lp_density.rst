@@ -36,4 +36,6 @@ detailed routing went ahead. The router left no violation, so no ECO stage
 was needed for last violations.
 
 Decision: these are the revision's settings. Run 31 is the whole sign-off
-from a clean checkout.
+from a clean checkout. It found that this layout's setup repair before the
+tree had removed the buffer of reg_addr[3], which the own checks do not
+look for.
