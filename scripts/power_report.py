@@ -604,9 +604,12 @@ def main():
             if source is not None and source.startswith(MEMORY_BUFFER_PREFIX):
                 buffer = source
         group = MEMORY_GROUPS.get(pattern_of(name.split(".")[0]), pattern_of(name.split(".")[0]))
-        gated = row[1] * enable[1] + row[2] + row[3]
+        # The clock's edges in access cycles alone, against the edges it has now: 1/duty-fold
+        # fewer for a free clock, about as many for one that a gate already holds to its accesses.
+        edge_share = min(1.0, enable[1] * clk_activity[0] / clock[0]) if clock[0] else 1.0
+        gated = row[1] * edge_share + row[2] + row[3]
         memories.append({"name": name, "master": row[0], "group": group, "row": row, "clock": clock,
-                         "duty": enable[1], "gated": gated, "buffer": buffer,
+                         "duty": enable[1], "edge_share": edge_share, "gated": gated, "buffer": buffer,
                          "buffer_power": power[buffer][4] if buffer else 0.0})
 
     detection_cycles = figures["bench_detection_cycles"]
@@ -817,8 +820,9 @@ def main():
         f"cycles in which ce_in is high, so it is the share of cycles with an access, averaged over the "
         f"whole workload with its steering loads. Accesses per "
         f"detection are the duty times the bench's {detection_cycles:,.0f} cycles of a detection. Gated is "
-        f"what the views would draw with the clock passed in access cycles only: internal times duty, "
-        f"switching and leakage as they are. The fixed part stays as it is in any case."))
+        f"what the views would draw with the clock passed in access cycles only: internal power scaled "
+        f"from the clk pin's present rate to the duty times clk's rate, switching and leakage as they "
+        f"are. The fixed part stays as it is in any case."))
     memory_rows = []
     groups = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
     for memory in sorted(memories, key=lambda item: natural_key(item["name"])):
@@ -836,7 +840,7 @@ def main():
         values[2] += memory["gated"]
         values[3] += MEMORY_FIXED_MW[memory["master"]] * 1e-3
         values[4] += memory["buffer_power"]
-        values[5] += memory["buffer_power"] * (1.0 - memory["duty"])
+        values[5] += memory["buffer_power"] * (1.0 - memory["edge_share"])
     out.append(simple_table(["memory", "master", "internal mW", "switching, leakage mW", "fixed mW", "clk /s",
                              "pJ per edge", "ce_in duty", "accesses per detection", "gated mW", "saving mW"],
                             memory_rows))
@@ -858,6 +862,9 @@ def main():
                              f"{sum(values[3] for values in groups.values()) * 1e3:.2f}",
                              mw(sum(values[4] for values in groups.values()), 3)]))
     out.append("\n")
+    if not free_memories:
+        out.append(paragraph(
+            f"No memory clock runs free, so the gated figures are what the views draw now."))
     out.append(paragraph(
         f"Gating all {len(memories)} memory clocks to their access cycles would take the views from "
         f"{milliwatts(views_total):.2f} mW to {milliwatts(gated_total):.2f} mW, a saving of "
