@@ -198,8 +198,9 @@ three-cycle latency of the wrappers.
        buffer is annotated.
      - The sign-off power check on the revision's layout, and
        ``make lp-power-report``, which gives each memory's clk pin rate
-       (steering banks 1.78e8 toggles a second, 6.2% of clk, in run 28).
-       Release 1.3's run with free memory clocks gives 165.1 mW.
+       (steering banks 1.78e8 toggles a second, 6.2% of clk, in runs 28 and
+       33). Release 1.3's run with free memory clocks gives 165.1 mW, run 33
+       112.95 mW.
    * - LP-2
      - The gate's delay comes off the memory's lead over its wrapper's
        registers. A lead of 40 ps at FF less about 16 ps leaves 24 ps, and
@@ -210,10 +211,10 @@ three-cycle latency of the wrappers.
        the memory's buffer did, and the clock report prints each memory's
        lead over its wrapper's registers and over the earliest of them.
      - make clock-report and make hold-report on the revision's layout. In
-       runs 30 and 31 the memories lead their wrappers' registers by 27.6 to
-       56.0 ps at FF (release 1.3: 33.3 to 73.7 ps), and the hold repair put
-       12 buffers on 8 of the 1,546 memory inputs (release 1.3: none). Hold
-       at FF in the sign-off run.
+       run 33 the memories lead their wrappers' registers by 32.5 to 70.2 ps
+       at FF (release 1.3: 33.3 to 73.7 ps), and the hold repair put 8
+       buffers on 7 of the 1,546 memory inputs (release 1.3: none). Hold at
+       FF in the sign-off run: +6.5 ps.
    * - LP-3
      - Nothing checks that the gate passes exactly the edges of the
        accesses. With its enable tied high the block works and only the

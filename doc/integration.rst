@@ -639,6 +639,74 @@ cluster that lost one gate still offers every other type nearby. A later
 fix should take the nearest free spare of each type from
 build/eco2/spares_used.txt and the spare check's list.
 
+Release 1.4: the low-power revision
+-----------------------------------
+
+Release 1.4 is release 1.3's function at 1.44 GHz with each memory's clock
+gated, so that it draws less power on the radar processor's workload (the
+plan, The low-power revision). Its RTL is release 1.3's with one patch
+(eco/low_power_rtl.patch), synthesized and laid out anew in the same outline
+with the same pins, memories and limits, and a goal of at most 125 mW on the
+bench's workload. The sign-off run of run 33 proves the drop-in with a
+frozen check on release 1.3's DEF, and ``make lp-pins-check`` compares every
+pin with flow/pin_places.tcl.
+
+What stays the same for the integrator:
+
+* the outline, notch and die (252.72 um square), the pins with their layers,
+  places and order, and the LEF's pin shapes;
+* the ports, the registers and their map, the reset scheme, the function,
+  the throughput in cycles (16 a candidate, 12,516 a detection in the bench
+  at 8 lanes) and every latency at the ports;
+* clk at 1.44 GHz and reg_clk at 100 MHz with the same uncertainty and
+  derates, the scan shift mode at 100 MHz with the same eight chains and
+  ports, and the functional port budgets (det\_ 250 ps, steer\_ 380 ps,
+  res\_ 330 ps, reg\_ 4 ns);
+* the memories and their places, the power grid and its supply pins on M9.
+
+What differs:
+
+* Power. The bench's workload draws 112.95 mW at 1.44 GHz against release
+  1.3's 165.1 mW, 48.78 mW of it in the memories (45.0 mW of that the drop
+  analysis's fixed macro power), and leakage 2.04 mW. The four estimators of
+  the radar processor draw about 209 mW less. The static drop is 1.60% on
+  VDD and 1.43% on VSS against 3% (release 1.3: 2.09% and 1.82%). The
+  memory figures are estimates (see Estimates and what was not run).
+* Each memory's clock pin is driven through an integrated clock gate in its
+  wrapper, enabled by the registered request, so a memory is clocked only on
+  the edges that carry an access. Contents still survive every reset. In
+  shift mode scan_en opens every gate, so the memories are clocked in every
+  shift cycle as before.
+* The views are the revision's own: ``make views-lp`` writes them into
+  build/lp/views/ from its final database (build/lp/eco_timing/pnr/), with
+  the same file names and kinds as release 1.3's (each Liberty corner in a
+  session of its own). The cell is named dml_doa in both.
+* The netlist is new (79,076 synthesized cells, 96,009 placed, 4,018 hold buffers), so its instance names, hold buffers and
+  spare clusters are its own: an ECO on it takes its spares from
+  build/lp/spare/plan.txt (1,138 spares and 88 ties in 88 clusters, none
+  used). GRID_FAULT's register is an ordinary scan flop, and chain 6 holds
+  2,599 flops and inverts, as in the grade. Test patterns are the
+  revision's own.
+* Timing at the pins, from the sign-off run of run 33 and the clock report:
+
+========================= ==================== ====================
+figure                    release 1.3 (run 22) release 1.4 (run 33)
+========================= ==================== ====================
+clk mean arrival, SS      386.7 ps             385.7 ps
+clk mean arrival, FF      238.6 ps             242.0 ps
+reg_clk mean arrival, SS  175.3 ps             144.0 ps
+reg_clk mean arrival, FF  106.9 ps             88.5 ps
+clk skew (sign-off)       38.7 ps              43.1 ps
+port skew (sign-off)      17.2 ps              14.6 ps
+setup, SS                 +11.6 ps             +8.6 ps
+hold, FF, both modes      +6.2 ps              +6.5 ps
+========================= ==================== ====================
+
+The memories stay clocked ahead of their wrappers' registers, 32.5 to
+70.2 ps at FF (release 1.3: 33.3 to 73.7 ps), so their pins need no
+change at the top. The memory clock gates and the buffers behind them sit
+at the memories' clock pins, inside the block.
+
 Release 2.0: the 1.6 GHz grade
 ------------------------------
 
@@ -717,8 +785,11 @@ These figures are estimates:
   corners.
 * The SPEF, and all timing on them, use the kit's single extraction rule set
   for both corners.
-* The memories' power (101 of 165.1 mW), and with it the IR drop, rests on a
-  fixed power for each macro.
+* The memories' power (101 of 165.1 mW in release 1.3, 48.8 of 112.95 mW in release
+  1.4), and with it the IR drop, rests on a fixed power for each macro and
+  on the kit's typical-only memory views, and the gain of release 1.4 rests
+  on how those views charge the clk pin (1.35 pJ an edge, whatever ce_in
+  does).
 
 These were not run:
 

@@ -40,6 +40,12 @@ run commit or state                         stage reached WNS   TNS hold overflo
 25  grade, release 1.3's pins               GDS, sign-off +8.9  0   +4.8 4        0         63,867
 26  grade, Vt recovery, density 0.56        GDS           +4.2  0   +4.2 5        0         63,867
 27  df0daae, release 2.0, make signoff      GDS, sign-off +8.9  0   +2.9 5        0         63,867
+28  release 1.4, first layout              GDS, sign-off +19.4 0   +8.4 0        0         63,867
+29  7cab538, no copies in the tree builder  GDS           +10.1 0   +7.7 0        0         63,867
+30  d3f4a6d, placement density 0.56         GDS           +11.7 0   +6.3 0        0         63,867
+31  d3f4a6d, clean checkout, make signoff   GDS, sign-off +14.6 0   +4.1 0        0         63,867
+32  622a0f8, port buffers kept, ECO         GDS, ECO      +5.2  0   +6.5 0        0         63,867
+33  622a0f8, release 1.4, make signoff      GDS, sign-off +8.6  0   +6.5 0        0         63,867
 === ======================================= ============= ===== === ==== ======== ========= ======
 
 Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
@@ -70,6 +76,11 @@ cells). The records are:
   the grade against release 1.3)
 - ``22_eco2.rst`` (run 22, ECO 2 on the spare cells and release 1.3, make signoff from a
   clean checkout)
+- ``28_lp_first.rst``, ``29_lp_no_copies.rst``, ``30_lp_density.rst`` and
+  ``32_lp_port_buffers.rst`` (release 1.4's layouts, the failed ones too)
+- ``31_signoff_lp.rst`` (make signoff from a clean checkout, failed on one port
+  buffer) and ``33_signoff_lp.rst`` (release 1.4, make signoff from a clean
+  checkout, and the revision against release 1.3)
 
 Run 19 is the ECO in the working folder on the release database of run 18's
 layout (rebuilt there byte for byte), judged by the sign-off command's frozen,
@@ -95,21 +106,31 @@ route's repair (the detailed router finished each without violation). Run
 27 rebuilt releases 1.0 to 1.3 (their final DEFs equal runs 21 and 22's) and
 signed off the grade, whose layout equals run 26's.
 
+Runs 28 to 32 lay out release 1.4, the low-power revision, in the working
+folder; their WNS and hold are the flow's extracted timing but for runs 28
+and 31, whose sign-off runs give them, and run 32's, which are the ECO's.
+Their overflow counts gcell edges short of tracks after the global route's
+repair. Run 31 rebuilt releases 1.0 to 1.3 and the grade to the final DEFs of
+runs 21, 22 and 27, and run 33 did so again before it signed off release 1.4.
+
 The layout picture ``doc/dml_doa.png`` is that of release 1.3 (run 22,
 ``make eco2-picture``), ``doc/spares.png`` marks the spare clusters of
-release 1.2, and ``doc/dml_doa_1g6.png`` is the 1.6 GHz grade's (run 27,
-``make grade-picture``).
+release 1.2, ``doc/dml_doa_1g6.png`` is the 1.6 GHz grade's (run 27,
+``make grade-picture``) and ``doc/dml_doa_lp.png`` release 1.4's (run 33,
+``make lp-picture``).
 
 ``signoff.csv`` holds the figures of run 20's sign-off runs of releases 1.0
 and 1.1, run 21's of release 1.2, run 22's of release 1.3 and run 27's of
-the 1.6 GHz grade, written by ``signoff run --record`` (make signoff
-SIGNOFF_FLAGS=--record). ``22_final_def.sha256`` holds release 1.3's final
-DEF for the DEF check.
+the 1.6 GHz grade and run 33's of release 1.4, written by ``signoff run
+--record`` (make signoff SIGNOFF_FLAGS=--record). ``22_final_def.sha256``
+holds release 1.3's final DEF for the DEF check, ``27_final_def.sha256``
+the grade's and ``33_final_def.sha256`` release 1.4's.
 ``12_signoff.json``, ``14_signoff.json``, ``18_signoff.json``,
 ``20_signoff.json``, ``20_signoff_eco1.json``, ``21_signoff_spare.json`` and
 ``22_signoff_eco2.json``, ``25_signoff_1g6_partial.json`` (every check but
 the function group), ``27_signoff_1g6.json`` and ``27_signoff_eco2.json``
-(make signoff-1.3 after run 27) are short excerpts of the
+(make signoff-1.3 after run 27), ``31_signoff_lp.json`` and
+``33_signoff_lp.json`` are short excerpts of the
 sign-off runs' report.json (verdict, figures, each check's status and its failing items),
 written by ``scripts/signoff_excerpt.py``, and ``22_bench_release.json`` is
 the excerpt of the release 1.3 bench on the release 1.2 RTL, which fails as

@@ -59,6 +59,21 @@ dml_doa_eco2,setup_slack_ns,0.011629
 dml_doa_eco2,synth_cells,79044
 dml_doa_eco2,timed_endpoints,76974
 dml_doa_eco2,wire_length_um,904025
+dml_doa_lp,bench_candidate_cycles,16
+dml_doa_lp,bench_detection_cycles,12516
+dml_doa_lp,cell_area_um2,15462.2
+dml_doa_lp,core_area_um2,62780.3
+dml_doa_lp,die_area_um2,63867.4
+dml_doa_lp,excepted_endpoints,240
+dml_doa_lp,exceptions,14
+dml_doa_lp,hold_slack_ns,0.006504
+dml_doa_lp,max_delays_ns,0.694
+dml_doa_lp,period_ns,0.694
+dml_doa_lp,power_mw,112.945
+dml_doa_lp,setup_slack_ns,0.00859
+dml_doa_lp,synth_cells,79076
+dml_doa_lp,timed_endpoints,77004
+dml_doa_lp,wire_length_um,926941
 dml_doa_spare,bench_candidate_cycles,16
 dml_doa_spare,bench_detection_cycles,12516
 dml_doa_spare,cell_area_um2,15122.8
