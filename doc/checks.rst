@@ -39,9 +39,9 @@ The thread count does not change a layout (run 29). The steps are these.
    lock,design,bench``, the memory clock gate bench and its two broken
    gates, synthesis and placement, ``signoff run --early`` on its placed
    DEF, its placed slack and the floorplan and scan check on its placed
-   DEF, the clock tree, routing and the spare cells to its final layout, its
-   route check and pins check, and the equivalence check of its final
-   netlist.
+   DEF, the clock tree, routing, the spare cells and the ECO of threshold
+   swaps to its final layout, its route check and pins check, and the
+   equivalence check of its final netlist.
 6. Synthesis of the design at full size, placement, the clock tree, global
    and detailed routing, fillers and the GDS.
 7. The floorplan and scan check on the placed design, and
@@ -102,6 +102,11 @@ d1a71c7     the function check beside the flow, and the       23.9
 6236f1b     the 1.6 GHz grade beside the flow, the function   8.5
             check at 4 jobs, release 1.3's DEF and the pins
             in the DEF check
+b3c5da0     the same, timed again at the start of release     9.0
+            1.4's work
+fde11b4     release 1.4 beside the flow and the grade (flow   10.1
+            8 threads, grade 3, revision 4), the grade's
+            placed check
 =========== ================================================= =========
 
 At 4911103 the function check took 11.3 minutes (its mutants 10.6), the flow
@@ -120,6 +125,14 @@ check ended at 6.4, and the grade's steps at 6.3 (its placement at 0.9,
 its early check at 3.1, its final layout at 5.6). The grade's steps end
 before the flow's, so they add nothing to the time, and no check was left
 out for them.
+
+With release 1.4 beside them (fde11b4), CI took 10.1 minutes: the 1.44 GHz
+flow reached its GDS after 3.3 minutes and ended with ECO 2's equivalence
+check at 10.0, the function check ended at 7.3, the grade's steps at 8.4
+and the revision's at 10.2 (its final layout after the ECO at 9.4, its
+equivalence check last). The revision's steps end with the flow's, and the
+four share the 15 cores, so the flow itself took about a minute longer than
+at b3c5da0. No check was left out.
 
 ``make signoff`` runs outside CI. It builds release 1.0 through every stage
 to the GDS, runs ECO 1 on that database to the GDS of release 1.1, adds the
@@ -258,7 +271,9 @@ faults of ECO 2 are its [[fault]] entries, planted in the revision's
 sources.
 
 ``make lp`` builds the revision in build/lp with the 1.44 GHz flow's targets
-and its own settings (flow/lp.mk), ``make views-lp`` writes its views,
+and its own settings (flow/lp.mk), adds the spare cells and runs the ECO of
+threshold swaps on the routed layout (flow/eco_timing.tcl, whose layout in
+build/lp/eco_timing/pnr/ is the final one), ``make views-lp`` writes its views,
 ``make lp-checks`` runs the own checks below on its final layout (the same
 list as the grade's; its clock report also fails when a port register hangs
 from any branch but a port branch), ``make lp-placed-check`` runs the
