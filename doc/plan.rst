@@ -895,7 +895,6 @@ runs that set them:
   global route with no edge short of tracks and +9.1 ps after repair,
   routed +11.7 ps setup at SS and +6.3 ps hold at FF, lane 6 at 95.6% in
   its tile.
-
 - Run 31, make signoff from a clean checkout: the sign-off failed on one
   port, reg_addr[3], whose buffer the setup repair before the tree had
   removed. The repairs now keep every port buffer (KEEP_PORT_BUFFERS).
@@ -910,4 +909,6 @@ threshold voltage alone, with a margin of 2 ps. A swap keeps the cell's
 footprint and pins, so every wire stays as routed, and the stage fails if a
 cell was added or changed in any other way. In run 32 it swapped four hold
 buffers on that path to SLVT, for +5.2 ps of setup and hold unchanged at
-+6.5 ps. The ECO's layout is the revision's final layout.
++6.5 ps. The ECO's layout is the revision's final layout, and run 33 signed
+it off from a clean checkout at 112.95 mW, with +8.6 ps of setup at SS and
++6.5 ps of hold at FF in the sign-off's timing.

@@ -129,5 +129,5 @@ Observations
   mean at SS and 6.2 ps at FF, and the sign-off run's port skew is 5.9 ps.
   Run 28 corrected the diagnosis: the clone and seven more copies of that
   buffer are already in the grade's database after the tree stage
-  (build/1g6/pnr/10_clock_tree.odb), made by the tree builder (CTS-0908),
+  (build/1g6/pnr/10_clock_tree.odb), made by the tree builder,
   not by a repair.

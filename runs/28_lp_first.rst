@@ -31,9 +31,8 @@ The memories now draw 48.8 mW, of which 3.8 mW is the views' own power and
 
 The clock report finds 156 port registers off their branch, such as
 u_det_ingress.pin_data_q[52] on clk. Its leaf net is driven by
-clone_1_clk_branch_port_west_18615, which the tree builder made (CTS-0908,
-"Made 5 copies of gates in the clock network") and fed from a leaf of the
-trunk. It was there in the database right after clock_tree_synthesis, so the
+clone_1_clk_branch_port_west_18615, one of five copies of clock buffers that
+the tree builder made (its log counts them), fed from a leaf of the trunk. It was there in the database right after clock_tree_synthesis, so the
 repairs behind the tree, which the clock lock holds, did not make it. The
 grade's database shows the same: its ten copies, among them eight of the
 south port branch buffer, are in build/1g6/pnr/10_clock_tree.odb and not in
