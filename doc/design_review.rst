@@ -166,8 +166,8 @@ Low-power revision
 ------------------
 
 The changed plan of release 1.4 (the plan, The low-power revision) was
-reviewed once against the requirements and that plan alone, before its first
-layout. The review worked through the memory's setup and hold with the gate in
+reviewed once against the requirements and that plan alone, while its first
+layout ran, and before any layout was judged. The review worked through the memory's setup and hold with the gate in
 its clock path at SS and FF, an access after an idle cycle and back-to-back
 accesses, the steering load, shift and capture, each reset alone, and the
 gated clocks in the tree's balance. It found these sound: the access after an
