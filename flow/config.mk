@@ -53,6 +53,8 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 2
 export ROUTE_HOLD_SLACK_MARGIN = 3
 PLACE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED KEEP_SIZING_VT
+# Cells start off the memories when START_OFF_MACROS is 1 (the 4-lane derivative).
+PLACE_VARS += $(if $(START_OFF_MACROS),START_OFF_MACROS)
 REPAIR_VARS = TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_HOLD_SLACK_MARGIN
 # Repairs behind the tree leave the clock network alone when LOCK_CLOCK_NETWORK is 1, and every
 # repair leaves the port buffers when KEEP_PORT_BUFFERS is 1. Settings that a release leaves

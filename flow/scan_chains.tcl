@@ -38,16 +38,25 @@ proc scan_domains {block} {
     return $domain
 }
 
-# First stages of synchronizers: D from the reset pins or from a flop of the other clock.
+# First stages of synchronizers: D from the reset pins or from a flop of the other clock,
+# directly or through buffers and inverters (a port buffer, or an inverter that synthesis put
+# ahead of the stage, as at 4 lanes)
 proc first_stage {inst domain} {
     set net [[$inst findITerm D] getNet]
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] in {rst_n reg_rst_n}} { return 1 }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [dict exists $domain [$iterm getInst]]} {
-            return [expr {[dict get $domain [$iterm getInst]] ne [dict get $domain $inst]}]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in {rst_n reg_rst_n}} { return 1 }
         }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        if {[dict exists $domain $driver]} {
+            return [expr {[dict get $domain $driver] ne [dict get $domain $inst]}]
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
     }
     return 0
 }

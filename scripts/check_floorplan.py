@@ -184,6 +184,7 @@ def main():
     parser.add_argument("--tile-density", type=float, default=45.0, help="largest density of a pair tile in percent")
     parser.add_argument("--slvt-limit", type=float, default=32.0)
     parser.add_argument("--pending", default="signoff/pending", help="open items; a listed key does not fail")
+    parser.add_argument("--no-pending", action="store_true", help="a layout for which no item is open")
     parser.add_argument("--routed", action="store_true",
                         help="a routed layout: fillers are left out, and utilization and tile density, "
                              "which the plan sets for placement, are printed but not judged")
@@ -319,7 +320,14 @@ def main():
             if one[0] < two[2] and two[0] < one[2] and one[1] < two[3] and two[1] < one[3]:
                 fail(f"memories {name} and {other} overlap", "floorplan_macros")
 
-    # pair tiles: two steering banks with the lanes between them
+    # pair tiles: two steering banks with the lanes between them, two lanes at 8 lanes and one
+    # at 4 (lane L takes banks 2L and 2L+1)
+    lane_pattern = re.compile(r"^[^.]*\\?\[(\d+)\\?\]\.u_lane\.")
+    lanes = 1 + max((int(found.group(1)) for found in map(lane_pattern.match, cells) if found), default=-1)
+    if lanes not in (4, 8):
+        fail(f"{lanes} lanes found, 4 or 8 expected", "floorplan_tiles")
+        lanes = 8
+    note(f"{lanes} lanes, {lanes // 4} in each pair tile")
     banks = sorted((name for name in macro_names if "u_steer_bank" in name),
                    key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
     if len(banks) != 8:
@@ -342,7 +350,7 @@ def main():
                     members.add(name)
             # A lane's registers may also use the south strip below its tile.
             reach = (box[0], y0 if box[3] <= notch[1] else box[1], box[2], box[3])
-            for lane in (2 * tile, 2 * tile + 1):
+            for lane in range(lanes // 4 * tile, lanes // 4 * (tile + 1)):
                 pattern = re.compile(r"^[^.]*\\?\[" + str(lane) + r"\\?\]\.u_(lane|vrf_slice)\.")
                 # Snapshot staging is loaded once a detection from the detection buffer, so it may sit anywhere on that path.
                 registers = [name for name in cells if pattern.match(name) and "staging" not in name]
@@ -451,7 +459,7 @@ def main():
 
     # open items
     listed = set()
-    if os.path.exists(args.pending):
+    if not args.no_pending and os.path.exists(args.pending):
         for row in open(args.pending):
             row = row.strip()
             if row and not row.startswith("#"):

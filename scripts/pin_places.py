@@ -52,8 +52,12 @@ def pins_of(path):
     return pins
 
 
-def commands(pins):
-    lines = [HEADER]
+def commands(pins, about=None):
+    header = HEADER
+    if about:
+        header = "# Signal pin places of dml_doa: layer, centre and size of each pin, in um.\n" + \
+            "".join(f"# {line}\n" for line in about)
+    lines = [header]
     for name, layer, x, y, width, height in sorted(pins):
         lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
                      f"-pin_size {{{width:.3f} {height:.3f}}}\n")
@@ -66,18 +70,21 @@ def main():
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--out")
     group.add_argument("--check")
+    parser.add_argument("--about", nargs="+", help="header lines of a written file: its source and use")
     args = parser.parse_args()
 
     pins = pins_of(args.def_file)
-    text = commands(pins)
+    text = commands(pins, args.about)
     if args.out:
         open(args.out, "w").write(text)
         print(f"pin_places: {len(pins)} signal pins written to {args.out}")
         return
-    committed = open(args.check).read()
-    if committed != text:
-        want = set(committed.splitlines()[3:])
-        have = set(text.splitlines()[3:])
+    # the header's comments name the file's source; the commands must match
+    committed = [line for line in open(args.check).read().splitlines() if not line.startswith("#")]
+    ours = [line for line in text.splitlines() if not line.startswith("#")]
+    if committed != ours:
+        want = set(committed)
+        have = set(ours)
         differ = sorted(want ^ have)
         print(f"pin_places: the pins of {args.def_file} differ from {args.check} in {len(differ)} lines, first:")
         for line in differ[:5]:

@@ -780,8 +780,10 @@ def main():
     out.append("\n")
 
     out.append(heading("Lanes and register file", "~"))
+    lanes = len({name.partition(".")[0] for name in power if name.startswith("gen_lane[")})
+    lane_words = {4: "four", 8: "eight"}
     out.append(paragraph(
-        "The eight lanes together, by the registers that the logic feeds (the register names follow "
+        f"The {lane_words.get(lanes, str(lanes))} lanes together, by the registers that the logic feeds (the register names follow "
         "rtl/lane.sv and rtl/vrf_slice.sv). A lane holds no accumulator. Its second multiplier stage sums "
         "the partial products, and the beat sums across lanes are u_reduce_tree and u_accumulate. The "
         "lane's W1 subtract, round and saturate stage and its W0 select feed the slice's write registers, "
