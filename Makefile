@@ -42,6 +42,9 @@ include flow/grade.mk
 # the low-power revision of the 1.44 GHz part
 include flow/lp.mk
 
+# the 4-lane derivative of the low-power part
+include flow/4l.mk
+
 # A stage reruns when the sum of its inputs (files, settings and the sum of the stage
 # before) changes; file dates alone do not count.
 define content_sum
@@ -246,18 +249,21 @@ clean:
 include tools/equivalence.mk tools/sim.mk
 
 
-# everything that CI runs: the model, then the function of release 1.0, the 1.6 GHz grade and
-# the low-power revision beside the 1.44 GHz flow, which stops at its first failure, and the
-# result of all four. The flow takes 8 threads, the grade 3 and the revision 4, within the
-# machine's 15 cores; the function check's 4 jobs run in the first minutes, while the layouts
-# are in synthesis. The thread count does not change a layout (run 29).
+# everything that CI runs: the model, then the function of release 1.0, the 1.6 GHz grade, the
+# low-power revision and the 4-lane derivative beside the 1.44 GHz flow, which stops at its first
+# failure, and the result of all five. The flow takes 5 threads, the grade 3, the revision 3 and
+# the derivative 4, within the machine's 15 cores; the function check's 4 jobs run in the first
+# minutes, while the layouts are in synthesis. The thread count does not change a layout (run 29).
 .PHONY: ci ci-flow signoff
 FUNCTION_LOG = $(BUILD)/signoff_function.log
 GRADE_LOG = $(BUILD)/ci_grade.log
 LP_LOG = $(BUILD)/ci_lp.log
+L4_LOG = $(BUILD)/ci_4l.log
 FUNCTION_JOBS = 4
+CI_FLOW_THREADS = 5
 CI_GRADE_THREADS = 3
-CI_LP_THREADS = 4
+CI_LP_THREADS = 3
+CI_L4_THREADS = 4
 
 ci:
 	python3 model/test_model.py
@@ -269,16 +275,20 @@ ci:
 	    -j $(FUNCTION_JOBS) > $(FUNCTION_LOG) 2>&1 & function=$$!; \
 	$(MAKE) ci-grade GRADE_THREADS=$(CI_GRADE_THREADS) > $(GRADE_LOG) 2>&1 & grade=$$!; \
 	$(MAKE) ci-lp LP_THREADS=$(CI_LP_THREADS) > $(LP_LOG) 2>&1 & lp=$$!; \
-	trap 'kill $$function $$grade $$lp 2> /dev/null' EXIT; \
-	$(MAKE) ci-flow; flow=$$?; \
-	wait $$function; function_status=$$?; wait $$grade; grade_status=$$?; wait $$lp; lp_status=$$?; trap - EXIT; \
+	$(MAKE) ci-4l L4_THREADS=$(CI_L4_THREADS) > $(L4_LOG) 2>&1 & l4=$$!; \
+	trap 'kill $$function $$grade $$lp $$l4 2> /dev/null' EXIT; \
+	$(MAKE) ci-flow THREADS=$(CI_FLOW_THREADS); flow=$$?; \
+	wait $$function; function_status=$$?; wait $$grade; grade_status=$$?; wait $$lp; lp_status=$$?; \
+	wait $$l4; l4_status=$$?; trap - EXIT; \
 	echo "function check of release 1.0 (beside the flow):"; cat $(FUNCTION_LOG); \
 	echo "the 1.6 GHz grade (beside the flow):"; cat $(GRADE_LOG); \
 	echo "the low-power revision (beside the flow):"; cat $(LP_LOG); \
+	echo "the 4-lane derivative (beside the flow):"; cat $(L4_LOG); \
 	[ $$flow -eq 0 ] || { echo "ci: the flow or one of its checks failed"; exit 1; }; \
 	[ $$function_status -eq 0 ] || { echo "ci: the function check failed"; exit 1; }; \
 	[ $$grade_status -eq 0 ] || { echo "ci: the grade's flow or one of its checks failed"; exit 1; }; \
-	[ $$lp_status -eq 0 ] || { echo "ci: the low-power revision's flow or one of its checks failed"; exit 1; }
+	[ $$lp_status -eq 0 ] || { echo "ci: the low-power revision's flow or one of its checks failed"; exit 1; }; \
+	[ $$l4_status -eq 0 ] || { echo "ci: the 4-lane derivative's flow or one of its checks failed"; exit 1; }
 
 # The release 1.1 bench is left to the release 1.3 one, which runs all of ECO 1's tests on RTL
 # with ECO 1's patch, and to the DEF check, since that patch synthesizes to the signed-off layout.
@@ -296,16 +306,16 @@ ci-flow:
 	$(MAKE) def-check pins-check
 	$(MAKE) eco2-route-check eco2-spare-check eco2-equiv
 
-# Sign-off of release 1.4, the low-power revision: releases 1.0 to 1.3 and the grade rebuilt to
-# their GDS, their final DEFs compared with those that runs 21, 22 and 27 signed off, the
-# project's own checks on release 1.3's layout and its equivalence, then release 1.4 built and
-# signed off, with its own checks, its equivalence and the memory clock gates' bench.
-# signoff-1.0 to signoff-1.3 and signoff-2.0 sign off the earlier releases. Each check runs even
-# when one before it failed, and the target fails at the end.
+# Sign-off of release 3.0, the 4-lane derivative: releases 1.0 to 1.4 and the grade rebuilt to
+# their GDS and their final DEFs compared with those that runs 21, 22, 27 and 33 signed off,
+# then release 3.0 built and signed off, with its own checks, its equivalence and the memory
+# clock gates' bench on its wrappers. signoff-1.0 to signoff-1.4, signoff-2.0 and signoff-3.0
+# sign off each release. Each check runs even when one before it failed, and the target fails
+# at the end.
 SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report route-usage
 # SIGNOFF_FLAGS=--record has the runs write their figures to runs/signoff.csv after a change that moves them.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 def-check
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0 signoff-3.0 def-check
 
 # $(call signoff_run,CONFIG): the whole run, whose log must end in SIGNOFF PASS
 define signoff_run
@@ -326,13 +336,32 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) spare
 	failed=""; \
-	$(MAKE) eco2 eco2-views || failed="$$failed eco2"; \
+	$(MAKE) eco2 || failed="$$failed eco2"; \
 	$(MAKE) def-check || failed="$$failed def-check"; \
-	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
-	$(MAKE) eco2-equiv || failed="$$failed eco2-equiv"; \
 	$(MAKE) grade || failed="$$failed grade"; \
 	$(MAKE) grade-def-check || failed="$$failed grade-def-check"; \
-	$(MAKE) lp lp-views || failed="$$failed lp"; \
+	$(MAKE) lp || failed="$$failed lp"; \
+	$(MAKE) lp-def-check || failed="$$failed lp-def-check"; \
+	$(MAKE) signoff-3.0 || failed="$$failed signoff-3.0"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# release 3.0, the 4-lane derivative
+signoff-3.0:
+	$(MAKE) 4l 4l-views
+	failed=""; \
+	$(call signoff_run,dml_doa_4l); \
+	$(MAKE) 4l-power-report || failed="$$failed 4l-power-report"; \
+	$(MAKE) 4l-checks || failed="$$failed 4l-checks"; \
+	$(MAKE) 4l-placed-check || failed="$$failed 4l-placed-check"; \
+	$(MAKE) 4l-pins-check || failed="$$failed 4l-pins-check"; \
+	$(MAKE) 4l-equiv || failed="$$failed 4l-equiv"; \
+	$(MAKE) 4l-macro-gate-check || failed="$$failed 4l-macro-gate-check"; \
+	if [ -n "$$failed" ]; then echo "make signoff-3.0: failed:$$failed"; exit 1; fi
+
+# release 1.4, the low-power revision
+signoff-1.4:
+	$(MAKE) lp lp-views
+	failed=""; \
 	$(call signoff_run,dml_doa_lp); \
 	$(MAKE) lp-power-report || failed="$$failed lp-power-report"; \
 	$(MAKE) lp-checks || failed="$$failed lp-checks"; \
@@ -340,7 +369,8 @@ signoff:
 	$(MAKE) lp-pins-check || failed="$$failed lp-pins-check"; \
 	$(MAKE) lp-equiv || failed="$$failed lp-equiv"; \
 	$(MAKE) macro-gate-check macro-gate-mutant || failed="$$failed macro-gate-check"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	$(MAKE) lp-def-check || failed="$$failed lp-def-check"; \
+	if [ -n "$$failed" ]; then echo "make signoff-1.4: failed:$$failed"; exit 1; fi
 
 # release 2.0, the 1.6 GHz grade
 signoff-2.0:

@@ -164,3 +164,8 @@ ci-lp: lp-source
 	$(MAKE) lp
 	$(MAKE) lp-route-check lp-pins-check
 	$(MAKE) lp-equiv
+
+# The revision's final DEF against the one that run 33 signed off
+.PHONY: lp-def-check
+lp-def-check: lp
+	sha256sum --strict -c runs/33_final_def.sha256
