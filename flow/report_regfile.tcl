@@ -1,4 +1,5 @@
-# Worst setup and hold slack through the register file ports, one corner per run
+# Worst setup and hold slack through the register file ports and the coefficient loop's wire
+# stages, one corner per run
 
 source flow/load_corner.tcl
 set clocks [expr {$::env(CLOCK_TREE_BUILT) ? "propagated" : "ideal"}]
@@ -83,3 +84,9 @@ report_port R2 [list {*u_vrf_slice.r2_addr_q*} $rows] {{*u_vrf_slice.r2_q*/D}}
 set row_ends {{*u_vrf_slice.gen_row*.row_q*/D} {*u_vrf_slice.gen_row*.u_row_gate.u_cell/ENA}}
 report_port W0 {{*u_vrf_slice.w0_data_q*} {*u_vrf_slice.w0_addr_q*} {*u_vrf_slice.w0_en_q*}} $row_ends
 report_port W1 {{*u_vrf_slice.w1_data_q*} {*u_vrf_slice.w1_addr_q*} {*u_vrf_slice.w1_en_q*}} $row_ends
+
+# Coefficient loop: lane products to the reduction tree's pair sums (L0), the coefficient to
+# its broadcast copies (L1), and each copy to its lanes' coefficient registers (L2)
+report_port L0 {{*u_lane.product_re_q*} {*u_lane.product_im_q*}} {{u_reduce_tree.pair_re_q*/D} {u_reduce_tree.pair_im_q*/D}}
+report_port L1 {{u_coef_unit.coef_q*}} {{u_coef_unit.copy_q*/D}}
+report_port L2 {{u_coef_unit.copy_q*}} {{*u_lane.coef_q*/D}}

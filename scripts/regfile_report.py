@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Join the register-file slack reports of the slow and fast corners into one table."""
+"""Join the register-file and coefficient-loop slack reports of the slow and fast corners into one table."""
 
 import argparse
 import re
 import sys
 
-PORTS = ["R0", "R1", "R2", "W0", "W1"]
+PORTS = ["R0", "R1", "R2", "W0", "W1", "L0", "L1", "L2"]
 CHECKS = ["setup", "hold"]
 CORNERS = {"slow": "SS", "fast": "FF"}
 SETTINGS = ["corner", "database", "parasitics", "clocks"]
@@ -118,9 +118,12 @@ def main():
         return text
 
     settings = reports["slow"][0]
-    lines = ["Register-file slack", "===================", ""]
+    lines = ["Register-file and coefficient-loop slack", "========================================", ""]
     lines.append(f"Timed on {settings['database']} with {settings['clocks']} clocks, slow-corner parasitics "
-                 f"{source('slow')} and fast-corner parasitics {source('fast')}. Slack is in ps.")
+                 f"{source('slow')} and fast-corner parasitics {source('fast')}. Slack is in ps. "
+                 "R0 to R2 are the read ports and W0 and W1 the write ports of the register-file slices; L0 is "
+                 "the lanes' products to the reduction tree's pair sums, L1 the coefficient to its broadcast "
+                 "copies and L2 each copy to its lanes' coefficient registers.")
     lines.append("")
 
     header = ["port", "check", "corner", "slack", "startpoint", "endpoint"]
