@@ -226,3 +226,121 @@ three-cycle latency of the wrappers.
      - make macro-gate-check in CI, which also runs two broken gates
        (enable tied high, enable from the unregistered request) and
        requires both to fail.
+
+4-lane derivative
+-----------------
+
+The plan of release 3.0 (the plan, The 4-lane derivative) was reviewed once
+against the requirements, the architecture, the derivative's limits and that
+plan alone, after the trial placements that fixed S and before any layout was
+judged. The review worked through macro and pin fit at S = 239.76 um, the bank
+reads and register-file reads at 4 lanes, the coefficient loop, the drop in
+the smaller grid, port budgets and hold on port inputs, and tile densities.
+It found these sound: S from the formula (237.23 um of core, 239.76 um with
+margins), the 14,767 um^2 of macros, the pin counts on each edge (83 det_
+pins in 31.3 um of M4, 303 others in 239.8 um of M5), lane L reading banks 2L
+and 2L+1 inside tile L, the coefficient loop with 17 cycles of room at 4
+lanes, 32 cycles a candidate and about 24,900 a detection, the scan chains
+(seven of about 2,228 flops on clk), and the drop, estimated near release
+1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D4-1
+     - From the plan's figures, the detection buffer (52.5 um) and tile 3
+       (67.87 um) need 120.4 um in a north-west arm of 118.8 um, and in the
+       south arm the tiles and the column fill the core with no room for
+       the halos between neighbouring banks.
+     - high
+     - No change to the floorplan script, which places each bank one inset
+       (1 um) inside its tile's edge on the site grid, so that neighbouring
+       macros stand one halo (2 um) apart, and takes tile 3's west edge
+       from the notch. The plan's text now gives these places (tile 3 from
+       52.5 to 118.3 um, the buffer's east column ending at 50.5 um).
+     - The floorplan check on the placed and routed layouts (macros inside
+       the core, on the rows' grid, not overlapping, notch empty), in CI
+       and in make signoff-3.0. Runs 34 to 37: macros pass; the closest
+       neighbours are 2.0 um apart.
+   * - D4-2
+     - By the plan's own figures a south tile holds about 2,050 um^2 of
+       cells in 4,225 um^2 of rows, 48.5%, over the check's 45%, and the
+       plan listed the item as pending before any attempt at 4 lanes.
+     - high
+     - Three attempts at placement in the fixed outline: release 1.4's
+       density of 0.56 (44.1 to 47.8%), a central column of 26 um (41.7 to
+       49.0%, the column's cells spill into tiles 0 and 1), and a placement
+       density of 0.50 (43.4 to 44.9%). The last is taken: the rows outside
+       the memories average 42%, and the lower target spreads the tiles
+       toward it.
+     - The floorplan check on the placed layout with nothing pending
+       (make 4l-placed-check, in CI and make signoff-3.0). Run 37: tiles
+       44.9, 44.6, 43.4 and 44.6%, every lane with at least 90% of its
+       registers in its tile.
+   * - D4-3
+     - Every port input has a minimum delay of 0, so nearly every input
+       needs hold cells; on res_tready, which feeds the result queue's
+       load enables, they squeezed the setup window in release 1.4
+       (four hold buffers and a miss of 0.83 ps before the ECO).
+     - medium
+     - Port delays are referenced to the port registers' mean arrival
+       (constraints, at_mean_arrival), and the port registers stay on
+       their edge's branch within 30 ps of that mean. The hold need of a
+       port input is then its hold time, the 8 ps uncertainty and the
+       clock's derate, not the tree's insertion. The derivative keeps the
+       result queue at the column's south end over the res_ pins.
+     - make hold-report and the interface slack in make views-4l. Run 37:
+       736 hold buffers on 212 port inputs (release 1.4: 1,161 on 218),
+       none on res_tready; res_tready keeps +18.4 ps of setup at SS and
+       +21.7 ps of hold at FF; port registers within 5.3 ps of their mean;
+       the ECO stage swapped nothing.
+   * - D4-4
+     - The notch shrinks from 126.36 to 119.88 um square, and nothing says
+       whether the neighbouring block still fits it; the outline is not in
+       the locked limits.
+     - medium
+     - The derivative's targets set the outline by the plan's formula from
+       its own placed area, with the north-east quarter cut out. The die
+       area is a goal of the sign-off configuration, for the locked limits
+       to take after this release.
+     - The sign-off's die-area goal (at most 57,485 um^2) and the
+       floorplan check's die and notch items. The notch size against the
+       neighbour stays for the integration notes.
+   * - D4-5
+     - The pin plan is copied from the first routed layout, so its order is
+       the pin placer's and not a designed bus order.
+     - low
+     - Pins are placed by the pin placer within the plan's regions (det_ on
+       the west edge below the detection buffer, res_ under the column, the
+       rest on the south edge, clk at 0.42 S), then committed as
+       flow/pin_places_4l.tcl and never moved again.
+     - make 4l-pins-check (the final DEF's pins equal the committed file)
+       and the floorplan check's pin sides, in CI and make signoff-3.0.
+   * - D4-6
+     - The tree has figures from the 8-lane runs but no targets of its own;
+       a memory that leads its wrapper by less than the macros' 50 ps input
+       hold would need hold cells on its inputs in full tiles.
+     - low
+     - The clock report fails on a port register off its branch or over
+       30 ps from the port registers' mean, and prints each memory's lead
+       over its wrapper's registers.
+     - make clock-report in make signoff-3.0. Run 37 at FF: memories lead
+       their wrappers by 36.5 to 47.1 ps, 8 hold buffers on 8 of the 1,546
+       memory inputs.
+   * - D4-7
+     - The coefficient loop leaves the tile and the column: lanes 2 and 3
+       (tiles 2 and 3) share broadcast copy 1 and sit 110 to 210 um from
+       the reduction tree.
+     - low
+     - No RTL change: copy 0 feeds lanes 0 and 1 and copy 1 lanes 2 and 3,
+       and each leg has a cycle of its own. The plan's text is corrected.
+     - The register-file report now also times the loop's wire stages (L0
+       lanes to the reduction tree, L1 coefficient to its copies, L2
+       copies to the lanes) at both corners. Run 37 at SS: L0 +41.5 ps,
+       L1 +417.4 ps, L2 +379.6 ps.

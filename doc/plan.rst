@@ -912,3 +912,172 @@ buffers on that path to SLVT, for +5.2 ps of setup and hold unchanged at
 +6.5 ps. The ECO's layout is the revision's final layout, and run 33 signed
 it off from a clean checkout at 112.95 mW, with +8.6 ps of setup at SS and
 +6.5 ps of hold at FF in the sign-off's timing.
+
+The 4-lane derivative
+---------------------
+
+Release 3.0 is the 4-lane derivative of release 1.4 for a processor that
+carries estimators at the specification's lower lane count. It keeps release
+1.4's function, ports, memories (all fourteen, same sizes), clocks, port
+budgets, corners, modes, layers, threshold mix, drop limit and power goal
+(signoff/dml_doa_4l.limits.toml). The lane count, the throughput that follows
+from it (a candidate every 32 cycles, a detection within 36,000) and the
+outline change. ``make 4l-source`` applies eco/four_lanes_rtl.patch, which
+sets LANES = 4 at the top, after the patches of ECO 1, ECO 2 and the low-power
+revision; no file in rtl/ changes. The bench is release 1.3's: it reads the
+lane count from BLOCK_ID and compares against the exp4_ cases. The layout runs
+in build/4l/ with the same scripts and floorplan queries and the derivative's
+settings alone in flow/4l.mk.
+
+Size at 4 lanes
+~~~~~~~~~~~~~~~
+
+Trial synthesis at LANES = 4 (``make 4l-synth``, the synthesis script and
+settings of release 1.4) gives 58,699 cells, 14 of them memories, against the
+plan's 54,700 (7% more) and the locked ceiling of 110,000; release 1.4 has
+79,090. SLVT is 11.3% of the standard cells. By unit:
+
+=========================== ========= ========= ===========================================
+unit                        4 lanes   8 lanes   what changes
+=========================== ========= ========= ===========================================
+register-file slices        20,608    23,149    4 slices of 4 vectors x 8 rows x 36 bits
+lanes                       17,216    33,704    4 lanes; a lane is the same, with 4 staging
+                                                words in place of 2
+compare unit                5,721     5,774
+steering bank wrappers      3,504     3,504     eight banks as before
+detection ingress           2,141     2,158
+sequencer                   1,810     1,788
+reduction tree              1,234     2,466     three adders in place of seven
+result queue                1,216     1,217
+steering loader             1,181     1,182
+detection buffer            1,037     1,038
+others                      3,031     3,122     register port, CSR, accumulator, divider,
+                                                coefficient unit, resets
+=========================== ========= ========= ===========================================
+
+A slice holds twice the rows, so its read multiplexers gain one level; a lane
+keeps its multiplier, its subtract and its operand registers. The scan
+netlist has 15,681 flops (15,597 on clk, 84 on reg_clk).
+
+Outline
+~~~~~~~
+
+The outline is the same notched L, the north-east quarter cut out, with S
+from the plan's formula and the derivative's own placed area:
+
+    S = sqrt((4/3) (A + 14,767 um^2) / 0.62) + 2 x 1.08 um, in steps of 0.54 um
+
+The first placement sized the die from the netlist (S = 235.98 um) and placed
+A = 11,403 um^2 of cells with taps, legal and before the tree, 63.8% over the
+L. That A gives S = 239.76 um: a die of 57,485 um^2 (release 1.4: 252.72 um
+and 63,867 um^2), an L of 43,113 um^2 with a core of 42,340 um^2, and a notch
+of 119.88 um square. The second placement in that outline uses 61.7% of the
+L. The setting PLACED_CELL_AREA = 11403 in flow/4l.mk holds A, so S does not
+move with later runs, and the sign-off configuration holds the die area as a
+goal (at most 57,485 um^2).
+
+Floorplan from the 4-lane data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 4 lanes, lane L reads banks 2L and 2L+1 through the 2:1 bank mux (the plan,
+Lanes and the register file): 256 bits a candidate, one register stage from
+the banks' output registers. Every bank read therefore stays inside one pair
+tile if each tile holds its two banks and the one lane that reads them. The
+tile keeps the 8-lane part's shape, but its content is one lane and one slice
+between its banks:
+
+* Tile L (0 to 3) holds banks 2L (MY, pins facing east) and 2L+1 (R0, pins
+  facing west) with lane L and register-file slice L between them; the
+  lane's operand registers, multiplier and subtract sit in the 32.4 um
+  channel between the banks and the slice in the band of rows above them.
+* Tiles 0, 1 and 2 stand in the south arm: tile 0 at the west edge, the
+  central column, tiles 1 and 2. Tile 3 stands in the east part of the
+  north-west arm, its banks at the north edge.
+* Each south tile is a third of what the column leaves, (S - 2 x 1.08 - 34) /
+  3 = 67.87 um, 67.82 um on the site grid. Each macro stands one inset
+  (1 um) inside its tile's edge, so neighbouring macros are one halo (2 um)
+  apart, and the lane channel between a tile's banks is 32.4 um wide and
+  84 um high. The tile spans 106.9 um above the south strip, which leaves
+  4,225 um^2 of rows beside the banks for about 2,000 um^2 of cells: a lane,
+  a slice and the banks' wrappers, 10,300 cells, against 15,000 for two
+  lanes in a tile of 70.3 um at 8 lanes.
+* Tile 3 takes the same width west of the notch's edge, from 52.5 to
+  118.3 um, with its banks at the north edge.
+* The central column keeps 34 um: the result-queue macros need 16.72 um and
+  their halos, and the reduction tree (three adders for four lanes), the
+  accumulator, the coefficient unit with its two broadcast copies (each to
+  two lanes), and the sequencer, about 5,300 cells, fill it to about a third.
+  The column stands between tiles 0 and 1, so lanes 0 and 1 reach the
+  reduction tree directly, and lanes 2 and 3 over one tile width (about
+  110 to 210 um). The reduction's first stage and each broadcast copy
+  (copy 0 to lanes 0 and 1, copy 1 to lanes 2 and 3) is a register stage
+  of its own, so each of these legs has a cycle.
+* The detection buffer (two columns of two 256x64 macros, pins facing each
+  other across a 16 um channel), the ingress, the compare unit and the
+  divider stand in the west part of the north-west arm, west of tile 3
+  (the buffer's east column ends at 50.5 um), next to the det_ pins.
+* The south strip of about 11 um holds the port registers, the steering
+  distribution registers and the register port.
+
+All macros keep R0 or MY and lie on the rows' grid, with their M4 pins on
+tracks; the floorplan script finds them by instance name as before. A trial
+at S = 235.98 um showed one cause that the 8-lane part did not have: at 4 lanes
+each tile has room, the placer's start put cells over the banks, the start's
+density overflow was above one half, and the placer then kept little of the
+start's order and moved lanes 0 and 2 into each other's tiles (their snapshot
+staging registers share the detection buffer's read nets). The setting
+START_OFF_MACROS = 1 starts no cell on a memory; the start's overflow is then
+below one half and every lane stays between its banks (the check wants 90% of a
+lane's registers in its tile or the strip below).
+
+Pins
+~~~~
+
+The pin plan keeps release 1.4's sides on the shorter edges: det_ (83 pins) on
+the west edge of the north-west arm, between the notch's height (119.9 um) and
+the lower detection-buffer macros (151.2 um), 31 um for 83 pins on M4; steer_,
+res_, reg_, scan_, the clocks and the resets on the south edge (239.8 um for
+the other 303 pins on M5), res_ under the central column; clk at 0.42 S
+(100.7 um), under the L's centroid; none on the notch's edges. The pin placer
+orders the pins within these regions. The pin places of the derivative's
+first routed layout at S = 239.76 um (run 34) are committed as
+flow/pin_places_4l.tcl, and its floorplan takes them from there, so that they
+do not move later.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches (M5 and M6 straps every 5.4 um,
+M8 and M9 every 21.6 um). The memories draw the same 45 mW in the drop
+analysis (8 x 4 + 4 x 2.5 + 2 x 1.5 mW) in an area 10% smaller, and the logic
+draws about half as much at 4 lanes, so the drop is expected near release
+1.4's 1.60% and 1.43%, against 3% on each rail.
+
+Clock structure, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is release 1.4's: root at the clk pin, centre buffer at the L's
+centroid, one branch for each pair tile, one for the control region and one
+for the port registers of each edge; each memory clocked through the gate in
+its wrapper, the gate fed where the memory's buffer was (MACRO_CLOCK_GATES);
+no copies of clock buffers by the tree builder; repairs behind the tree leave
+the clock network and the port buffers alone. Scan keeps eight chains (seven
+on clk of about 2,230 flops, one on reg_clk). Spares follow release 1.2's
+plan (mix, grid of 13.5 um, reach of 20 um and 10 um for control), placed by
+query into the derivative's free rows; the spare stage reports their count.
+
+Density and timing targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check measures each pair tile's density against 45% at
+placement. At release 1.4's placement density of 0.56, the tiles read 44.1 to
+47.8%, while the rows outside the memories average 42%: the placer packs
+the tiles toward its target and leaves the strip and the arms' edges thinner.
+A narrower column (26 um) widens the tiles, but the column's cells then spill
+into tiles 0 and 1 (up to 49.0%). A placement density of 0.50 spreads the
+tiles toward the average and gives 43.4 to 44.9%, with every lane's registers
+in its tile (run 36). The derivative takes 0.50, so nothing of the floorplan
+check is pending for it. The register-file read (one cycle from the registered
+address to the lane's operand registers, now through a 32:1 multiplexer) stays
+inside a tile and met setup with ideal clocks by +15.3 ps at placement, on the
+read from R1 into a partial product.
