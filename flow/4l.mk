@@ -64,26 +64,7 @@ L4_MAKE = $(MAKE) --no-print-directory BUILD=$(L4) L4=$(L4) THREADS=$(L4_THREADS
 L4_ECO := $(L4)/eco_timing
 L4_ECO_RESULTS := $(L4_ECO)/pnr
 
-$(L4_ECO)/spef/$(TOP)_%.spef: $(L4_SPARE_RESULTS)/final.odb flow/view_spef.tcl
-	@mkdir -p $(@D)
-	INPUT_DB=$< THREADS=$(L4_THREADS) CORNER=$* EXTRACTION_MODEL=$(VIEWS_EXTRACTION_MODEL_$*) SPEF_OUT=$@ \
-	    $(LAYOUT) flow/view_spef.tcl > $(@D)/spef_$*.log 2>&1 || { tail -20 $(@D)/spef_$*.log; exit 1; }
-	grep -q '^\*D_NET' $@
-
-$(L4_ECO_RESULTS)/final.odb: $(L4_SPARE_RESULTS)/final.odb $(L4_ECO)/spef/$(TOP)_slow.spef $(L4_ECO)/spef/$(TOP)_fast.spef \
-                             flow/eco_timing.tcl flow/load.tcl
-	@mkdir -p $(L4_ECO_RESULTS)/logs $(L4_ECO_RESULTS)/reports
-	$(POST_CTS) KEEP_SIZING_VT=0 THREADS=$(L4_THREADS) INPUT_DB=$< RESULTS=$(L4_ECO_RESULTS) REPORTS=$(L4_ECO_RESULTS)/reports \
-	    SPEF_SLOW=$(L4_ECO)/spef/$(TOP)_slow.spef SPEF_FAST=$(L4_ECO)/spef/$(TOP)_fast.spef ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) \
-	    $(LAYOUT) flow/eco_timing.tcl > $(L4_ECO_RESULTS)/logs/eco_timing.log 2>&1 \
-	    || { tail -20 $(L4_ECO_RESULTS)/logs/eco_timing.log; exit 1; }
-	grep 'ECO:' $(L4_ECO_RESULTS)/logs/eco_timing.log
-
-$(L4_ECO_RESULTS)/final.def $(L4_ECO_RESULTS)/final.v: $(L4_ECO_RESULTS)/final.odb
-
-$(L4_ECO_RESULTS)/final.gds: $(L4_ECO_RESULTS)/final.def scripts/merge_gds.py
-	python3 scripts/merge_gds.py --def $< --out $@ > $(L4_ECO_RESULTS)/logs/merge_gds.log 2>&1 \
-	    || { tail -20 $(L4_ECO_RESULTS)/logs/merge_gds.log; exit 1; }
+$(eval $(call eco_timing_stage,$(L4_ECO),$(L4_SPARE_RESULTS),$(L4_THREADS)))
 
 4l: 4l-source
 	$(L4_MAKE) spare

@@ -58,26 +58,31 @@ LP_ECO := $(LP)/eco_timing
 LP_ECO_RESULTS := $(LP_ECO)/pnr
 LP_ECO_SETUP_MARGIN = 2
 
-$(LP_ECO)/spef/$(TOP)_%.spef: $(LP_SPARE_RESULTS)/final.odb flow/view_spef.tcl
-	@mkdir -p $(@D)
-	INPUT_DB=$< THREADS=$(LP_THREADS) CORNER=$* EXTRACTION_MODEL=$(VIEWS_EXTRACTION_MODEL_$*) SPEF_OUT=$@ \
-	    $(LAYOUT) flow/view_spef.tcl > $(@D)/spef_$*.log 2>&1 || { tail -20 $(@D)/spef_$*.log; exit 1; }
-	grep -q '^\*D_NET' $@
+# $(call eco_timing_stage,ECO FOLDER,SPARE RESULTS,THREADS): the ECO stage's rules, extraction of
+# the spare stage's layout at each corner and threshold swaps on it, for each release that has one
+define eco_timing_stage
+$(1)/spef/$(TOP)_%.spef: $(2)/final.odb flow/view_spef.tcl
+	@mkdir -p $$(@D)
+	INPUT_DB=$$< THREADS=$(3) CORNER=$$* EXTRACTION_MODEL=$$(VIEWS_EXTRACTION_MODEL_$$*) SPEF_OUT=$$@ \
+	    $$(LAYOUT) flow/view_spef.tcl > $$(@D)/spef_$$*.log 2>&1 || { tail -20 $$(@D)/spef_$$*.log; exit 1; }
+	grep -q '^\*D_NET' $$@
 
-$(LP_ECO_RESULTS)/final.odb: $(LP_SPARE_RESULTS)/final.odb $(LP_ECO)/spef/$(TOP)_slow.spef $(LP_ECO)/spef/$(TOP)_fast.spef \
-                             flow/eco_timing.tcl flow/load.tcl
-	@mkdir -p $(LP_ECO_RESULTS)/logs $(LP_ECO_RESULTS)/reports
-	$(POST_CTS) KEEP_SIZING_VT=0 THREADS=$(LP_THREADS) INPUT_DB=$< RESULTS=$(LP_ECO_RESULTS) REPORTS=$(LP_ECO_RESULTS)/reports \
-	    SPEF_SLOW=$(LP_ECO)/spef/$(TOP)_slow.spef SPEF_FAST=$(LP_ECO)/spef/$(TOP)_fast.spef ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) \
-	    $(LAYOUT) flow/eco_timing.tcl > $(LP_ECO_RESULTS)/logs/eco_timing.log 2>&1 \
-	    || { tail -20 $(LP_ECO_RESULTS)/logs/eco_timing.log; exit 1; }
-	grep 'ECO:' $(LP_ECO_RESULTS)/logs/eco_timing.log
+$(1)/pnr/final.odb: $(2)/final.odb $(1)/spef/$(TOP)_slow.spef $(1)/spef/$(TOP)_fast.spef flow/eco_timing.tcl flow/load.tcl
+	@mkdir -p $(1)/pnr/logs $(1)/pnr/reports
+	$$(POST_CTS) KEEP_SIZING_VT=0 THREADS=$(3) INPUT_DB=$$< RESULTS=$(1)/pnr REPORTS=$(1)/pnr/reports \
+	    SPEF_SLOW=$(1)/spef/$(TOP)_slow.spef SPEF_FAST=$(1)/spef/$(TOP)_fast.spef ECO_SETUP_MARGIN=$$(LP_ECO_SETUP_MARGIN) \
+	    $$(LAYOUT) flow/eco_timing.tcl > $(1)/pnr/logs/eco_timing.log 2>&1 \
+	    || { tail -20 $(1)/pnr/logs/eco_timing.log; exit 1; }
+	grep 'ECO:' $(1)/pnr/logs/eco_timing.log
 
-$(LP_ECO_RESULTS)/final.def $(LP_ECO_RESULTS)/final.v: $(LP_ECO_RESULTS)/final.odb
+$(1)/pnr/final.def $(1)/pnr/final.v: $(1)/pnr/final.odb
 
-$(LP_ECO_RESULTS)/final.gds: $(LP_ECO_RESULTS)/final.def scripts/merge_gds.py
-	python3 scripts/merge_gds.py --def $< --out $@ > $(LP_ECO_RESULTS)/logs/merge_gds.log 2>&1 \
-	    || { tail -20 $(LP_ECO_RESULTS)/logs/merge_gds.log; exit 1; }
+$(1)/pnr/final.gds: $(1)/pnr/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $$< --out $$@ > $(1)/pnr/logs/merge_gds.log 2>&1 \
+	    || { tail -20 $(1)/pnr/logs/merge_gds.log; exit 1; }
+endef
+
+$(eval $(call eco_timing_stage,$(LP_ECO),$(LP_SPARE_RESULTS),$(LP_THREADS)))
 
 lp: lp-source
 	$(LP_MAKE) spare
