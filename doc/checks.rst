@@ -14,19 +14,21 @@ Running
 
 CI runs ``make ci`` through ``.ci/run``. After the model's checks it starts
 the sign-off command's function check of release 1.0, the 1.6 GHz grade's
-own CI steps and those of the low-power revision (release 1.4), and runs the
-1.44 GHz flow beside them, since none reads what another writes. The flow
-stops at its first failure, and CI fails at the end if the flow, the
-function check, the grade or the revision failed. The flow takes 8 threads,
-the grade 3 and the revision 4, within the machine's 15 cores; the function
-check's 4 jobs run in the first minutes, while the layouts are in synthesis.
-The thread count does not change a layout (run 29). The steps are these.
+own CI steps, those of the low-power revision (release 1.4) and those of the
+4-lane derivative (release 3.0), and runs the 1.44 GHz flow beside them,
+since none reads what another writes. The flow stops at its first failure,
+and CI fails at the end if the flow, the function check, the grade, the
+revision or the derivative failed. The flow takes 5 threads, the grade 3,
+the revision 3 and the derivative 4, within the machine's 15 cores; the
+function check's 4 jobs run in the first minutes, while the layouts are in
+synthesis. The thread count does not change a layout (run 29). The steps are
+these.
 
 1. The model's self-checks and the slot check.
 2. The case generator, whose output must equal tests/cases byte for byte.
 3. ``signoff run signoff/dml_doa.toml --only
-   lock,design,bench,mutants,coverage``, beside steps 6 to 14.
-4. The grade (``make ci-grade``), beside steps 6 to 14: its sources at
+   lock,design,bench,mutants,coverage``, beside steps 7 to 15.
+4. The grade (``make ci-grade``), beside steps 7 to 15: its sources at
    0.625 ns, synthesis and placement, ``signoff run
    signoff/dml_doa_1g6.toml --early`` on its placed DEF, its placed slack,
    the clock tree, routing and the spare cells to its final layout, the
@@ -34,7 +36,7 @@ The thread count does not change a layout (run 29). The steps are these.
    final cells, since the grade recovers Vt after its last repair), its
    route check and pins check, and the equivalence check of its final
    netlist.
-5. The low-power revision (``make ci-lp``), beside steps 6 to 14: its
+5. The low-power revision (``make ci-lp``), beside steps 7 to 15: its
    sources, ``signoff run signoff/dml_doa_lp.toml --only
    lock,design,bench``, the memory clock gate bench and its two broken
    gates, synthesis and placement, ``signoff run --early`` on its placed
@@ -42,25 +44,32 @@ The thread count does not change a layout (run 29). The steps are these.
    DEF, the clock tree, routing, the spare cells and the ECO of threshold
    swaps to its final layout, its route check and pins check, and the
    equivalence check of its final netlist.
-6. Synthesis of the design at full size, placement, the clock tree, global
+6. The 4-lane derivative (``make ci-4l``), beside steps 7 to 15: its
+   sources at LANES = 4, synthesis and placement, ``signoff run
+   signoff/dml_doa_4l.toml --early`` on its placed DEF, the floorplan and
+   scan check on its placed DEF with nothing pending, its placed slack, the
+   clock tree, routing, the spare cells and the ECO of threshold swaps to
+   its final layout, its route check and pins check, and the equivalence
+   check of its final netlist.
+7. Synthesis of the design at full size, placement, the clock tree, global
    and detailed routing, fillers and the GDS.
-7. The floorplan and scan check on the placed design, and
+8. The floorplan and scan check on the placed design, and
    ``signoff run --early`` on its DEF.
-8. The placed slack, then the route check, which times the routed layout at
+9. The placed slack, then the route check, which times the routed layout at
    SS and FF on extracted parasitics and fails on overflow, a router
    violation or negative slack that signoff/pending does not list.
-9. The Vt mix of the final netlist.
-10. The four-state reset check on the RTL and the synthesized netlist, and
+10. The Vt mix of the final netlist.
+11. The four-state reset check on the RTL and the synthesized netlist, and
     the LANES elaboration check.
-11. The scan shift simulation on the final netlist.
-12. ECO 2's bench: the patched copy of the sources (``make eco2-source``)
+12. The scan shift simulation on the final netlist.
+13. ECO 2's bench: the patched copy of the sources (``make eco2-source``)
     and ``signoff run signoff/dml_doa_eco2.toml --only lock,design,bench``.
-13. The final DEFs of releases 1.0 to 1.3, rebuilt by ECO 1, the spare stage
+14. The final DEFs of releases 1.0 to 1.3, rebuilt by ECO 1, the spare stage
     and ECO 2 on the release database, compared with the checksums of the
     DEFs that runs 21 and 22 signed off (``make def-check``), and the pins
     of release 1.0's DEF against the grade's place_pin file (``make
     pins-check``).
-14. The route check on ECO 2's layout (``make eco2-route-check``), the spare
+15. The route check on ECO 2's layout (``make eco2-route-check``), the spare
     check with the used spares (``make eco2-spare-check``), and the
     equivalence check of its final netlist, the last of the flow, against
     the patched RTL (``make eco2-equiv``).
@@ -77,7 +86,7 @@ redundant.
   runs of runs 20 and 21 passed on. The DEFs repeat across builds: run 21
   rebuilt the release 1.0 and 1.1 DEFs from a clean checkout with run 20's
   checksums, and run 22 and both CI runs below rebuilt all three with run
-  21's (all at THREADS=8, which the check assumes). The route check of
+  21's (all at THREADS=8; the thread count does not change a layout, run 29). The route check of
   release 1.0 stays, because its reports are built anyway for the placed
   slack.
 * The release 1.1 bench (``signoff run signoff/dml_doa_eco1.toml --only
@@ -136,32 +145,25 @@ at b3c5da0. No check was left out.
 
 ``make signoff`` runs outside CI. It builds release 1.0 through every stage
 to the GDS, runs ECO 1 on that database to the GDS of release 1.1, adds the
-spare cells of release 1.2, makes ECO 2 on them and writes release 1.3's
-views, and checks that the four final DEFs equal those that runs 21 and 22
-signed off (``make def-check``, against runs/21_final_def.sha256 and
-runs/22_final_def.sha256). It then runs the project's own checks on the
-release 1.3 layout (``make eco2-checks``): the scan shift simulation, the
-four-state reset check, the floorplan and scan check (with ``--routed``, and
-the spare flops left out of the chains by name), the Vt mix, clock insertion
-delay and skew, the routed timing, the hold buffers by class and the spare
-check with the used spares, and the equivalence check of the ECO 2 netlist
-(``make eco2-equiv``). It builds the 1.6 GHz grade and checks its final DEF
-against run 27's (``make grade-def-check``). Last it builds release 1.4 and
-its views, runs the whole sign-off command on signoff/dml_doa_lp.toml, the
-power report from that run (``make lp-power-report``), the same own checks
-on its layout (``make lp-checks``), the floorplan and scan check on its
-placed DEF, its pins check, its equivalence check and the memory clock gate
-bench with its broken gates. The register-file report comes with each set of
-views. Every step runs even when one before it failed, and the target fails
-at the end if any of them failed or the sign-off run did not pass. ``make
-signoff-2.0`` signs off the grade with its own checks, its placed check, its
-pins check, its equivalence check and the DEF check, ``make signoff-1.3``
-runs the whole sign-off command on release 1.3 with its own checks, and
-``make signoff-1.0``, ``make signoff-1.1`` and ``make signoff-1.2`` sign off
-the earlier releases in the same way (release 1.0 with the global-route
-usage of each pair tile as well, which needs the segments of a full global
-route).
-
+spare cells of release 1.2 and makes ECO 2 on them, and checks that the four
+final DEFs equal those that runs 21 and 22 signed off (``make def-check``,
+against runs/21_final_def.sha256 and runs/22_final_def.sha256). It builds
+the 1.6 GHz grade and release 1.4 and checks their final DEFs against runs
+27 and 33 (``make grade-def-check`` and ``make lp-def-check``). Last it signs
+off release 3.0 (``make signoff-3.0``): it builds the derivative and its
+views, runs the whole sign-off command on signoff/dml_doa_4l.toml, the power
+report from that run (``make 4l-power-report``), the own checks on its
+layout (``make 4l-checks``), the floorplan and scan check on its placed DEF,
+its pins check, its equivalence check and the memory clock gate bench with
+its broken gates on its wrappers. Every step runs even when one before it
+failed, and the target fails at the end if any of them failed or the
+sign-off run did not pass. The own checks of the earlier releases' layouts
+ran when each was signed off; a DEF that equals a signed-off one byte for
+byte stands for them. ``make signoff-1.4`` signs off release 1.4 with the
+checks that ``make signoff`` ran for it in run 33, ``make signoff-2.0`` the
+grade with its own checks, its placed check, its pins check, its equivalence
+check and the DEF check, ``make signoff-1.3`` runs the whole sign-off
+command on release 1.3 with its own checks, and
 ``make views`` writes the hand-off views of release 1.3 from the ECO 2
 database into build/eco2/views/ (the GDS is build/eco2/pnr/final.gds): the
 LEF abstract, the Liberty models at SS and at FF, each written in a session
@@ -284,6 +286,30 @@ power of the revision by class, unit and memory. ``make macro-gate-check``
 runs the memory clock gate bench on the revision's wrappers, and ``make
 macro-gate-mutant`` the same bench on two broken gates, which must fail.
 
+The 4-lane derivative
+---------------------
+
+signoff/dml_doa_4l.toml signs off release 3.0. It includes the derivative's
+locked limits (those of the low-power part at LANES = 4, with the throughput
+of 4 lanes and the goal of at most 125 mW), the shared macros, crossings and
+exceptions and the 1.44 GHz modes. The design description is the patched
+copy that ``make 4l-source`` writes to build/4l/source/ (release 1.4's
+sources with eco/four_lanes_rtl.patch), so the unchanged bench runs at 4
+lanes, which it reads from BLOCK_ID. It has no [frozen] table, since the
+derivative has an outline of its own, and holds that outline as a goal on
+the die area; the six deliberate faults of ECO 2 are its [[fault]] entries.
+
+``make 4l`` builds the derivative in build/4l with the 1.44 GHz flow's
+targets and its own settings (flow/4l.mk), adds the spare cells and runs the
+ECO of threshold swaps, ``make views-4l`` writes its views, ``make
+4l-checks`` runs the own checks below on its final layout (as release
+1.4's, the floorplan check with nothing pending), ``make 4l-placed-check``
+the floorplan and scan check on its placed DEF, ``make 4l-pins-check``
+compares its pins with flow/pin_places_4l.tcl, ``make 4l-equiv`` proves its
+final netlist equal to its RTL, ``make 4l-power-report`` groups the
+sign-off's power, and ``make 4l-macro-gate-check`` runs the memory clock
+gate bench and its broken gates on its wrappers.
+
 The project's own checks
 ------------------------
 
@@ -377,7 +403,8 @@ means something. The last column says what runs it, where "both" stands for
        open.
      - scripts/check_abstract.py (make views), in make signoff
    * - register-file report
-     - A missing port, and a line that it could not parse.
+     - A missing port, and a line that it could not parse; a slow-corner
+       report without the L0 setup section (coefficient loop).
      - make regfile-report (make views), in make signoff
    * - Liberty against flat timing
      - A missing file, a renamed pin, a missing setup group, a truncated
@@ -434,6 +461,20 @@ means something. The last column says what runs it, where "both" stands for
    * - final DEF of the grade
      - A checksum file with one digit changed.
      - make grade-def-check, in make signoff
+   * - final DEF of release 1.4
+     - A checksum file with one digit changed.
+     - make lp-def-check, in make signoff
+   * - floorplan and scan check at 4 lanes, nothing pending
+     - Run 34's first placement, whose lanes 0 and 2 stood in each other's
+       tiles (lanes 0, 2 and 3 under 90% of their registers in their
+       tiles), and run 35's placement at a density of 0.56 with
+       ``--no-pending`` (tiles 0 and 1 at 46.3 and 47.8%).
+     - scripts/check_floorplan.py (make 4l-placed-check, make 4l-checks),
+       in both
+   * - pins of the derivative
+     - flow/pin_places_4l.tcl with clk's layer changed (the commands are
+       compared, the header's comments are not).
+     - scripts/pin_places.py (make 4l-pins-check), in both
    * - power report
      - A missing file, a power table or activity file cut short or with an
        unreadable line, a power table with an instance that the netlist
@@ -470,14 +511,16 @@ constraints/        SDC of the func and shift modes, the SDC of the flow, and
                     the 1.6 GHz grade's copies of each at 625 ps
 flow/               layout scripts and settings by stage, the ECO stages
                     (eco.mk, eco_place.tcl), the 1.6 GHz grade (grade.mk,
-                    vt_recover.tcl, pin_places.tcl), the hand-off views and
-                    the register-file report
-eco/                RTL and test patches of ECO 1 and ECO 2
+                    vt_recover.tcl, pin_places.tcl), the low-power revision
+                    (lp.mk, eco_timing.tcl), the 4-lane derivative (4l.mk,
+                    pin_places_4l.tcl), the hand-off views and the
+                    register-file report
+eco/                RTL and test patches of ECO 1 and ECO 2, the low-power
+                    patch and the 4-lane patch
 scripts/            checks of the floorplan, scan chains, clocks, routing, slack
                     and Vt mix, and the GDS merge
-signoff/            sign-off configurations of releases 1.0 to 1.3 and of the
-                    1.6 GHz grade, the parts they share, locked limits and
-                    open items
+signoff/            sign-off configurations of releases 1.0 to 1.4, 2.0 and
+                    3.0, the parts they share, locked limits and open items
 runs/               table and records of the layout runs
 tools/              commands and versions of the synthesis, layout, simulation
                     and equivalence tools (tools/README.rst)
