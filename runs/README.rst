@@ -46,6 +46,11 @@ run commit or state                         stage reached WNS   TNS hold overflo
 31  d3f4a6d, clean checkout, make signoff   GDS, sign-off +14.6 0   +4.1 0        0         63,867
 32  622a0f8, port buffers kept, ECO         GDS, ECO      +5.2  0   +6.5 0        0         63,867
 33  622a0f8, release 1.4, make signoff      GDS, sign-off +8.6  0   +6.5 0        0         63,867
+34  release 3.0, first layout              GDS, sign-off +11.6 0   +8.3 0        0         57,485
+35  as 34, pins committed                  GDS           +11.6 0   +8.3 0        0         57,485
+36  chain ends, tile density (3 trials)    placement     +15.3 0   -    not run  not run   57,485
+37  12b7bca, placement density 0.50        GDS, sign-off +19.4 0   +5.2 0        0         57,485
+38  3346e15, release 3.0, make signoff     GDS, sign-off +19.4 0   +5.2 0        0         57,485
 === ======================================= ============= ===== === ==== ======== ========= ======
 
 Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
@@ -106,6 +111,16 @@ route's repair (the detailed router finished each without violation). Run
 27 rebuilt releases 1.0 to 1.3 (their final DEFs equal runs 21 and 22's) and
 signed off the grade, whose layout equals run 26's.
 
+Runs 34 to 37 lay out release 3.0, the 4-lane derivative, in build/4l of the
+working folder at S = 239.76 um (run 34's first placement, at S = 235.98 um
+from the netlist, fixed the side). Their WNS and hold are the flow's extracted
+timing but for run 37, whose sign-off run gives them; run 36's is the placed
+slack of its chosen trial with ideal clocks. Run 38 rebuilt releases 1.0 to
+1.4 and the grade to the final DEFs of runs 21, 22, 27 and 33 before it
+signed off release 3.0. The records are ``34_4l_first.rst``,
+``35_4l_pins.rst``, ``36_4l_tiles.rst``, ``37_4l_density.rst`` and
+``38_signoff_4l.rst``.
+
 Runs 28 to 32 lay out release 1.4, the low-power revision, in the working
 folder; their WNS and hold are the flow's extracted timing but for runs 28
 and 31, whose sign-off runs give them, and run 32's, which are the ECO's.
@@ -116,21 +131,24 @@ runs 21, 22 and 27, and run 33 did so again before it signed off release 1.4.
 The layout picture ``doc/dml_doa.png`` is that of release 1.3 (run 22,
 ``make eco2-picture``), ``doc/spares.png`` marks the spare clusters of
 release 1.2, ``doc/dml_doa_1g6.png`` is the 1.6 GHz grade's (run 27,
-``make grade-picture``) and ``doc/dml_doa_lp.png`` release 1.4's (run 33,
-``make lp-picture``).
+``make grade-picture``), ``doc/dml_doa_lp.png`` release 1.4's (run 33,
+``make lp-picture``) and ``doc/dml_doa_4l.png`` release 3.0's (run 38,
+``make 4l-picture``).
 
 ``signoff.csv`` holds the figures of run 20's sign-off runs of releases 1.0
 and 1.1, run 21's of release 1.2, run 22's of release 1.3 and run 27's of
-the 1.6 GHz grade and run 33's of release 1.4, written by ``signoff run
+the 1.6 GHz grade, run 33's of release 1.4 and run 38's of release 3.0,
+written by ``signoff run
 --record`` (make signoff SIGNOFF_FLAGS=--record). ``22_final_def.sha256``
 holds release 1.3's final DEF for the DEF check, ``27_final_def.sha256``
-the grade's and ``33_final_def.sha256`` release 1.4's.
+the grade's, ``33_final_def.sha256`` release 1.4's and
+``38_final_def.sha256`` release 3.0's.
 ``12_signoff.json``, ``14_signoff.json``, ``18_signoff.json``,
 ``20_signoff.json``, ``20_signoff_eco1.json``, ``21_signoff_spare.json`` and
 ``22_signoff_eco2.json``, ``25_signoff_1g6_partial.json`` (every check but
 the function group), ``27_signoff_1g6.json`` and ``27_signoff_eco2.json``
 (make signoff-1.3 after run 27), ``31_signoff_lp.json`` and
-``33_signoff_lp.json`` are short excerpts of the
+``33_signoff_lp.json`` and ``38_signoff_4l.json`` are short excerpts of the
 sign-off runs' report.json (verdict, figures, each check's status and its failing items),
 written by ``scripts/signoff_excerpt.py``, and ``22_bench_release.json`` is
 the excerpt of the release 1.3 bench on the release 1.2 RTL, which fails as

@@ -29,6 +29,21 @@ dml_doa_1g6,setup_slack_ns,0.008873
 dml_doa_1g6,synth_cells,82277
 dml_doa_1g6,timed_endpoints,76976
 dml_doa_1g6,wire_length_um,882143
+dml_doa_4l,bench_candidate_cycles,32
+dml_doa_4l,bench_detection_cycles,24856
+dml_doa_4l,cell_area_um2,12077.8
+dml_doa_4l,core_area_um2,56453.8
+dml_doa_4l,die_area_um2,57484.9
+dml_doa_4l,excepted_endpoints,240
+dml_doa_4l,exceptions,14
+dml_doa_4l,hold_slack_ns,0.005182
+dml_doa_4l,max_delays_ns,0.694
+dml_doa_4l,period_ns,0.694
+dml_doa_4l,power_mw,87.8453
+dml_doa_4l,setup_slack_ns,0.019446
+dml_doa_4l,synth_cells,58685
+dml_doa_4l,timed_endpoints,66572
+dml_doa_4l,wire_length_um,839964
 dml_doa_eco1,bench_candidate_cycles,16
 dml_doa_eco1,bench_detection_cycles,12516
 dml_doa_eco1,cell_area_um2,14996.1
