@@ -23,6 +23,40 @@ sections Release 1.1 and Release 1.2 give the figures that ECO 1 and the
 spares moved, from runs 20 and 21. Timing through the memories rests on
 typical-only views and is an estimate.
 
+Releases
+--------
+
+Each release has its make include, its build folder, its sign-off
+configuration and a make target that signs it off; runs/README.rst lists the
+runs, and the sections below from Release 1.1 on say what each one changes
+for the integrator.
+
+* Release 1.0 (commit 8875846, run 18) is the first 1.44 GHz part at 8 lanes.
+  ``make signoff-1.0`` signs it off (signoff/dml_doa.toml).
+* Release 1.1 (796ef22, run 20) is release 1.0 with ECO 1, which makes the
+  four 16-bit error counters stop at 0xFFFF until a write clears them. ECO 1
+  is a patch in eco/ and a script on the routed release 1.0 database that
+  adds 48 cells (runs/19_eco1.rst); ``make signoff-1.1``.
+* Release 1.2 (35d65b9, run 21) is release 1.1 with 1,237 spare cells in 89
+  clusters in its base layers (runs/21_spares.rst); ``make signoff-1.2``.
+* Release 1.3 (2794200, run 22) is release 1.2 with ECO 2, made in wires and
+  vias alone on 16 spare cells: a steering load that ends in a framing fault
+  clears CTRL.RUN and sets STATUS.GRID_FAULT (Interface of dml_doa, Grid
+  faults; runs/22_eco2.rst). Two of run 22's own checks failed on the flow,
+  not on the layout, and were fixed in commit 4911103; run 27 rebuilt release
+  1.3 byte for byte and passed them. ``make signoff-1.3``.
+* Release 2.0 (df0daae, run 27) is the 1.6 GHz grade of release 1.3, in the
+  same outline and pins (flow/grade.mk); ``make signoff-2.0``.
+* Release 1.4 (622a0f8, run 33) is the low-power revision of release 1.3 at
+  1.44 GHz, each memory clocked through a gate in its wrapper, in the same
+  outline and pins (flow/lp.mk); ``make signoff-1.4``.
+* Release 3.0 is the 4-lane derivative of release 1.4, in an outline of its
+  own (flow/4l.mk); ``make signoff-3.0``.
+
+``make signoff`` rebuilds releases 1.0 to 1.4 and the grade and compares
+their final DEFs with those that runs 21, 22, 27 and 33 signed off, then
+signs off release 3.0.
+
 Outline
 -------
 
@@ -771,6 +805,78 @@ hold, FF, both modes      +6.2 ps              +2.9 ps
   2.09% and 1.82%). The supply must carry about 12% more current.
 * A detection takes 12,516 cycles, 7.82 us at 1.6 GHz against 8.69 us at
   1.44 GHz.
+
+Release 3.0: the 4-lane derivative
+----------------------------------
+
+Release 3.0 is release 1.4 at LANES = 4, for a processor that carries
+estimators at the specification's lower lane count (the plan, The 4-lane
+derivative). It has release 1.4's function, ports, registers, memories (all
+14, same sizes), clocks, port budgets, modes and memory clock gates, in a
+smaller notched outline of its own. Run 38 signed it off.
+
+What stays the same for the integrator:
+
+* the port list, the pin sides (det\_ on the west edge of the north-west arm,
+  every other pin on the south edge, none on the notch's edges), and the
+  layers (M4 on the west edge, M5 on the south edge, 0.084 x 0.024 um);
+* the registers and their map, the reset scheme and the function; ID reports
+  the lane count, which software reads to expect the throughput below;
+* clk at 1.44 GHz and reg_clk at 100 MHz with the same uncertainty and
+  derates, the shift mode with eight chains (seven on clk, one on reg_clk)
+  and the functional port budgets (det\_ 250 ps, steer\_ 380 ps, res\_ 330
+  ps, reg\_ 4 ns);
+* the power grid's layers, pitches and supply pins on M9.
+
+What differs:
+
+* Outline. S = 239.76 um (release 1.4: 252.72 um): a die of 57,485 um^2, a
+  core of 237.6 um square at 1.08 um margin, and a notch of 119.88 um square
+  at the north-east corner, which leaves a north-west arm and a south arm
+  each 119.88 um wide. The block is not a drop-in for release 1.4.
+* Pins (flow/pin_places_4l.tcl, which ``make 4l-pins-check`` compares with
+  the final DEF):
+
+============================== ===== ===== ===== ================================
+pins                           count edge  layer span (um)
+============================== ===== ===== ===== ================================
+det\_                          83    west  M4    y 120.59 to 151.12
+steer\_                        132   south M5    x 125.29 to 197.00
+res\_                          67    south M5    x 91.88 to 98.60
+reg\_ in use, reg_clk, resets  60    south M5    x 192.97 to 207.47
+reg_addr[1:0], reg_wdata[31:8] 26    south M5    x 0.78 to 2.03, 235.60 to 236.65
+clk                            1     south M5    x 99.76
+scan_out[7:0]                  8     south M5    x 89.29 to 89.96
+scan_en                        1     south M5    x 205.26
+scan_in[7:0]                   8     south M5    x 236.75 to 238.96
+============================== ===== ===== ===== ================================
+
+* Throughput. A candidate takes 32 cycles and a detection 24,856 cycles in
+  the bench (17.25 us at 1.44 GHz), against 16 and 12,516 at 8 lanes; the
+  limits are 32 and 36,000.
+* Power and drop at the workload, from the sign-off run: 87.85 mW (goal
+  125 mW; release 1.4 112.95 mW), 47.82 mW of it in the memories (45.0 mW
+  the drop analysis's fixed part), leakage 1.97 mW. A detection costs about
+  1.52 uJ against 0.98 uJ at 8 lanes, because the memories' fixed power runs
+  twice as long. The static drop is 1.21% on VDD and 1.09% on VSS.
+* Timing at the pins, from the sign-off run: clk mean arrival 369.5 ps at SS
+  and 225.8 ps at FF, reg_clk 148.7 and 89.0 ps, clk skew 42.3 ps, port
+  skew 9.8 ps; setup +19.4 ps at SS, hold +5.2 ps at FF in both modes. The
+  port registers stay within 5.3 ps of their mean, every one on its edge's
+  branch.
+* Port inputs carry 736 hold buffers on 212 inputs (release 1.4: 1,161 on
+  218), steer_tdata and det_tdata most of them, none on res_tready. Their
+  windows meet on the inputs with the least setup: res_tready keeps +18.4 ps
+  of setup at SS and +21.7 ps of hold at FF, steer\_ inputs +45.7 and
+  +10.4 ps, det\_ inputs +175.1 and +17.7 ps.
+* The netlist is its own (58,685 synthesized cells, 73,331 placed, 2,330 hold
+  buffers), so its instance names, hold buffers and spare clusters are its
+  own: an ECO takes its spares from build/4l/spare/plan.txt (1,000 spares
+  and 77 ties in 77 clusters). Test patterns are the derivative's own.
+* The views are its own: ``make views-4l`` writes them into build/4l/views/
+  from its final database (build/4l/eco_timing/pnr/final.gds), with the same
+  file names and kinds as release 1.4's. The register-file report there also
+  times the coefficient loop's wire stages.
 
 Release 1.3 stays the 1.44 GHz part; ``make views`` still writes its views
 into build/eco2/views/, and ``make def-check`` rebuilds its DEF byte for byte.
