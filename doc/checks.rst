@@ -116,6 +116,9 @@ b3c5da0     the same, timed again at the start of release     9.0
 fde11b4     release 1.4 beside the flow and the grade (flow   10.1
             8 threads, grade 3, revision 4), the grade's
             placed check
+51bcc6f     release 3.0 beside the flow, the grade and        9.8
+            release 1.4 (flow 5 threads, grade 3, revision 3,
+            derivative 4)
 =========== ================================================= =========
 
 At 4911103 the function check took 11.3 minutes (its mutants 10.6), the flow
@@ -142,6 +145,14 @@ and the revision's at 10.2 (its final layout after the ECO at 9.4, its
 equivalence check last). The revision's steps end with the flow's, and the
 four share the 15 cores, so the flow itself took about a minute longer than
 at b3c5da0. No check was left out.
+
+With release 3.0 beside them (51bcc6f), CI took 9.8 minutes: the
+derivative's steps ended after 6.6 minutes (its final layout with the ECO and
+its equivalence check last), the function check at 6.4, the grade's steps at
+7.6 and release 1.4's at 9.7, and the flow, at 5 threads in place of 8,
+ended with ECO 2's equivalence check at 9.8. The derivative's final DEF
+equalled run 38's at 4 threads. No check was left out, and the four layouts
+and the function check share the 15 cores.
 
 ``make signoff`` runs outside CI. It builds release 1.0 through every stage
 to the GDS, runs ECO 1 on that database to the GDS of release 1.1, adds the

@@ -92,7 +92,7 @@ wire length                             926,941 um           839,964 um
 static drop, VDD and VSS                1.60%, 1.43%         1.21%, 1.09%
 DRC and router violations               0 and 0              0 and 0
 mutants, all and control                28 of 30, 20 of 20   29 of 30, 20 of 20
-CI                                      10.1 min (fde11b4)   CIMIN
+CI                                      10.1 min (fde11b4)   9.8 min (51bcc6f)
 ======================================= ==================== ====================
 
 The derivative draws 25.1 mW less than release 1.4, nearly all of it in the
