@@ -237,7 +237,7 @@ judged. The review worked through macro and pin fit at S = 239.76 um, the bank
 reads and register-file reads at 4 lanes, the coefficient loop, the drop in
 the smaller grid, port budgets and hold on port inputs, and tile densities.
 It found these sound: S from the formula (237.23 um of core, 239.76 um with
-margins), the 14,767 um^2 of macros, the pin counts on each edge (83 det_
+margins), the 14,767 um^2 of macros, the pin counts on each edge (83 det\_
 pins in 31.3 um of M4, 303 others in 239.8 um of M5), lane L reading banks 2L
 and 2L+1 inside tile L, the coefficient loop with 17 cycles of room at 4
 lanes, 32 cycles a candidate and about 24,900 a detection, the scan chains
@@ -294,7 +294,7 @@ lanes, 32 cycles a candidate and about 24,900 a detection, the scan chains
        their edge's branch within 30 ps of that mean. The hold need of a
        port input is then its hold time, the 8 ps uncertainty and the
        clock's derate, not the tree's insertion. The derivative keeps the
-       result queue at the column's south end over the res_ pins.
+       result queue at the column's south end over the res\_ pins.
      - make hold-report and the interface slack in make views-4l. Run 37:
        736 hold buffers on 212 port inputs (release 1.4: 1,161 on 218),
        none on res_tready; res_tready keeps +18.4 ps of setup at SS and
@@ -316,8 +316,8 @@ lanes, 32 cycles a candidate and about 24,900 a detection, the scan chains
      - The pin plan is copied from the first routed layout, so its order is
        the pin placer's and not a designed bus order.
      - low
-     - Pins are placed by the pin placer within the plan's regions (det_ on
-       the west edge below the detection buffer, res_ under the column, the
+     - Pins are placed by the pin placer within the plan's regions (det\_ on
+       the west edge below the detection buffer, res\_ under the column, the
        rest on the south edge, clk at 0.42 S), then committed as
        flow/pin_places_4l.tcl and never moved again.
      - make 4l-pins-check (the final DEF's pins equal the committed file)

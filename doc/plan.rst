@@ -925,7 +925,7 @@ from it (a candidate every 32 cycles, a detection within 36,000) and the
 outline change. ``make 4l-source`` applies eco/four_lanes_rtl.patch, which
 sets LANES = 4 at the top, after the patches of ECO 1, ECO 2 and the low-power
 revision; no file in rtl/ changes. The bench is release 1.3's: it reads the
-lane count from BLOCK_ID and compares against the exp4_ cases. The layout runs
+lane count from BLOCK_ID and compares against the exp4\_ cases. The layout runs
 in build/4l/ with the same scripts and floorplan queries and the derivative's
 settings alone in flow/4l.mk.
 
@@ -1015,7 +1015,7 @@ between its banks:
 * The detection buffer (two columns of two 256x64 macros, pins facing each
   other across a 16 um channel), the ingress, the compare unit and the
   divider stand in the west part of the north-west arm, west of tile 3
-  (the buffer's east column ends at 50.5 um), next to the det_ pins.
+  (the buffer's east column ends at 50.5 um), next to the det\_ pins.
 * The south strip of about 11 um holds the port registers, the steering
   distribution registers and the register port.
 
@@ -1033,11 +1033,11 @@ lane's registers in its tile or the strip below).
 Pins
 ~~~~
 
-The pin plan keeps release 1.4's sides on the shorter edges: det_ (83 pins) on
+The pin plan keeps release 1.4's sides on the shorter edges: det\_ (83 pins) on
 the west edge of the north-west arm, between the notch's height (119.9 um) and
-the lower detection-buffer macros (151.2 um), 31 um for 83 pins on M4; steer_,
-res_, reg_, scan_, the clocks and the resets on the south edge (239.8 um for
-the other 303 pins on M5), res_ under the central column; clk at 0.42 S
+the lower detection-buffer macros (151.2 um), 31 um for 83 pins on M4; steer\_,
+res\_, reg\_, scan\_, the clocks and the resets on the south edge (239.8 um for
+the other 303 pins on M5), res\_ under the central column; clk at 0.42 S
 (100.7 um), under the L's centroid; none on the notch's edges. The pin placer
 orders the pins within these regions. The pin places of the derivative's
 first routed layout at S = 239.76 um (run 34) are committed as
