@@ -1,6 +1,6 @@
 # DML direction-of-arrival estimator, 4-lane derivative at 1.44 GHz: the limits of the
 # low-power 1.44 GHz part at LANES = 4, with the throughput of 4 lanes, in a notched outline
-# of its own whose side is fixed from its first placement
+# of its own whose side was fixed from its first placement
 kind = "block"
 kit = "asap7"
 
@@ -85,6 +85,12 @@ macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.5, fakeram7_128x64 = 1.5 
 
 [routing]
 top_layer = "M7"
+
+# Outline fixed at release 3.0: S = 239.76 um from the 4-lane netlist's placed area at 62% of
+# the L, the north-east quarter cut out
+[[goal]]
+figure = "die_area_um2"
+max = 57485.0
 
 # Throughput at 4 lanes: both figures of 8 lanes doubled
 [[goal]]

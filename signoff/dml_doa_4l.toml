@@ -15,12 +15,6 @@ synth = "$l4/syn/dml_doa.v"
 def = "$l4/eco_timing/pnr/final.def"
 gds = "$l4/eco_timing/pnr/final.gds"
 
-# The outline derived from the derivative's first placement (the plan, section on the 4-lane
-# derivative): S = 239.76 um, a die of 239.76 um square with its north-east quarter cut out
-[[goal]]
-figure = "die_area_um2"
-max = 57485.0
-
 # The deliberate faults of ECO 2's bench, which the bench must still catch on the derivative
 [[fault]]
 patch = "tests/faults/grid_fault_never_set.patch"
