@@ -83,7 +83,8 @@ set_output_delay {*}$reg_clk_outside -min 0 [get_ports {scan_out[7]}]
 
 # clock crossing
 # The register port's request and acknowledge pass through two-flop synchronizers, and its
-# address and data are held by the handshake, so these paths are bounded to one clk period, not timed.
+# address, write data, read data and the clk side's reset flag are held by the handshake, through
+# a clk reset too, so these paths are bounded to one clk period, not timed.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold between unrelated clocks has no meaning across the synchronized handshake.

@@ -53,7 +53,7 @@ set_output_delay {*}$reg_clk_outside -min 0 $reg_clk_outputs
 
 # clock crossing
 # The register port's request and acknowledge pass through two-flop synchronizers, and its
-# address and data are held by the handshake, so these paths are bounded to one functional
+# address, data and reset flag are held by the handshake, so these paths are bounded to one functional
 # clk period, not timed. The bound is that of the functional mode because the crossing logic is
 # the same.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]

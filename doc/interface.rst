@@ -326,12 +326,14 @@ While the clk domain is in reset, as seen through rst_n synchronized into
 reg_clk, the register port refuses accesses to clk-domain registers at once:
 a write is discarded, a read returns zero, reg_ack is raised as usual, and
 REFUSED counts the access. This holds even while clk is stopped. An access
-that is under way when rst_n falls is either completed or refused, and since
-the reset returns every clk-domain register to its reset value, a write that
-completed is overwritten. A clk reset shorter than a few reg_clk cycles
-that meets an access in flight can end that access with read data zero
-without counting it in REFUSED. The host must not access clk-domain registers while
-clk is stopped and rst_n is high, because such an access waits for clk.
+that is under way when rst_n falls is either completed with its value or
+refused and counted, whatever the reset's length. It is refused if it reaches
+the clk domain while the reset acts there. Otherwise the read data stays as
+read until reg_clk has captured it. A write performed before the reset is
+overwritten by it, and a write that reaches the clk domain after a short
+reset has ended is performed and kept. The host must not access clk-domain
+registers while clk is stopped and rst_n is high, because such an access
+waits for clk.
 
 Where requests meet
 -------------------

@@ -208,7 +208,11 @@ reg_clk   reg_clk   10 ns in both modes                         300 ps setup, 8 
 The two clocks are asynchronous. The only crossing is the register port: a
 four-phase handshake whose request and acknowledge pass through sync_2ff,
 while address, write data and read data are held stable by the handshake.
-rst_n is also synchronized into reg_clk, so that the register port can refuse
+The CSR's read data loads only on a request, so a clk reset does not clear it
+between the acknowledge and its capture in reg_clk. A flag that the clk side
+sets with the acknowledge, and holds with it, marks an access that the clk
+reset met, and the register port refuses and counts that access. rst_n is
+also synchronized into reg_clk, so that the register port can refuse
 clk-domain accesses while that domain is in reset.
 
 rst_n and reg_rst_n are asynchronous, active-low inputs. Each is synchronized

@@ -1,4 +1,4 @@
-# Macros, crossings and exceptions of release 1.0, shared by its ECOs and the 1.6 GHz grade.
+# Macros, crossings and exceptions of release 1.0, shared by its ECOs and every later release.
 # The modes of the 1.44 GHz part are in dml_doa.modes.toml, since the grade's constraints differ.
 
 # The backpressure test simulates about 1.1 ms, which takes the final netlist 25 to 50
@@ -41,7 +41,12 @@ reason = "held from the request until the acknowledge returns; loaded in clk by 
 scheme = "qualified"
 from = ["u_csr.rdata_q"]
 to = ["u_reg_port.rdata_q"]
-reason = "held until the acknowledge falls; loaded in reg_clk when the synchronized acknowledge arrives"
+reason = "loaded in clk only by a request, so held from the acknowledge through a clk reset until the request falls; loaded in reg_clk when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.absorbed_q"]
+reason = "set in the cycle the acknowledge rises, to whether the clk reset met the access, and held while the acknowledge is high; read in reg_clk only with the synchronized acknowledge, to refuse the access"
 
 [[allow]]
 what = "unread_input"
