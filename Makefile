@@ -24,6 +24,33 @@ export NETLIST ?= $(SYN)/dml_doa.v
 
 all: gds report picture check
 
+# Setup margin of the threshold swaps after routing, in ps
+ECO_SETUP_MARGIN = 2
+
+# $(call eco_timing_stage,ECO FOLDER,SPARE RESULTS,THREADS): the ECO stage's rules, extraction of
+# the spare stage's layout at each corner and threshold swaps on it, for each release that has one
+define eco_timing_stage
+$(1)/spef/$(TOP)_%.spef: $(2)/final.odb flow/view_spef.tcl
+	@mkdir -p $$(@D)
+	INPUT_DB=$$< THREADS=$(3) CORNER=$$* EXTRACTION_MODEL=$$(VIEWS_EXTRACTION_MODEL_$$*) SPEF_OUT=$$@ \
+	    $$(LAYOUT) flow/view_spef.tcl > $$(@D)/spef_$$*.log 2>&1 || { tail -20 $$(@D)/spef_$$*.log; exit 1; }
+	grep -q '^\*D_NET' $$@
+
+$(1)/pnr/final.odb: $(2)/final.odb $(1)/spef/$(TOP)_slow.spef $(1)/spef/$(TOP)_fast.spef flow/eco_timing.tcl flow/load.tcl
+	@mkdir -p $(1)/pnr/logs $(1)/pnr/reports
+	$$(POST_CTS) KEEP_SIZING_VT=0 THREADS=$(3) INPUT_DB=$$< RESULTS=$(1)/pnr REPORTS=$(1)/pnr/reports \
+	    SPEF_SLOW=$(1)/spef/$(TOP)_slow.spef SPEF_FAST=$(1)/spef/$(TOP)_fast.spef ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
+	    $$(LAYOUT) flow/eco_timing.tcl > $(1)/pnr/logs/eco_timing.log 2>&1 \
+	    || { tail -20 $(1)/pnr/logs/eco_timing.log; exit 1; }
+	grep 'ECO:' $(1)/pnr/logs/eco_timing.log
+
+$(1)/pnr/final.def $(1)/pnr/final.v: $(1)/pnr/final.odb
+
+$(1)/pnr/final.gds: $(1)/pnr/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $$< --out $$@ > $(1)/pnr/logs/merge_gds.log 2>&1 \
+	    || { tail -20 $(1)/pnr/logs/merge_gds.log; exit 1; }
+endef
+
 # hand-off views and the register file report
 include flow/views.mk flow/regfile.mk
 
@@ -35,6 +62,9 @@ include flow/spare.mk
 
 # ECO 2 on the spare cells of release 1.2
 include flow/eco2.mk
+
+# release 1.3 with the mend of a register read met by a clk reset
+include flow/131.mk
 
 # the 1.6 GHz speed grade
 include flow/grade.mk
@@ -249,12 +279,13 @@ clean:
 include tools/equivalence.mk tools/sim.mk
 
 
-# everything that CI runs: the model, then the function of release 1.0, the 1.6 GHz grade, the
-# low-power revision and the 4-lane derivative beside the 1.44 GHz flow, which stops at its first
-# failure, and the result of all five. The flow takes 5 threads, the grade 3, the revision 3 and
-# the derivative 4, within the machine's 15 cores; the function check's 4 jobs run in the first
-# minutes, while the layouts are in synthesis. The thread count does not change a layout (run 29).
-.PHONY: ci ci-flow signoff
+# everything that CI runs: the model, then the function of release 1.3.1, the 1.6 GHz grade, the
+# low-power revision and the 4-lane derivative beside release 1.3.1's flow, which stops at its
+# first failure, and the result of all five. The flow takes 5 threads, the grade 3, the revision
+# 3 and the derivative 4, within the machine's 15 cores; the function check's 4 jobs run in the
+# first minutes, while the layouts are in synthesis. The thread count does not change a layout
+# (run 29).
+.PHONY: ci signoff
 FUNCTION_LOG = $(BUILD)/signoff_function.log
 GRADE_LOG = $(BUILD)/ci_grade.log
 LP_LOG = $(BUILD)/ci_lp.log
@@ -271,51 +302,34 @@ ci:
 	cases=$$(mktemp -d) && python3 model/gen_cases.py --out $$cases > /dev/null && diff -r $$cases tests/cases \
 	    && rm -rf $$cases && echo "gen_cases: tests/cases reproduced"
 	@mkdir -p $(BUILD)
-	signoff run signoff/dml_doa.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function \
+	$(MAKE) 131-source
+	signoff run signoff/dml_doa_131.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function \
 	    -j $(FUNCTION_JOBS) > $(FUNCTION_LOG) 2>&1 & function=$$!; \
 	$(MAKE) ci-grade GRADE_THREADS=$(CI_GRADE_THREADS) > $(GRADE_LOG) 2>&1 & grade=$$!; \
 	$(MAKE) ci-lp LP_THREADS=$(CI_LP_THREADS) > $(LP_LOG) 2>&1 & lp=$$!; \
 	$(MAKE) ci-4l L4_THREADS=$(CI_L4_THREADS) > $(L4_LOG) 2>&1 & l4=$$!; \
 	trap 'kill $$function $$grade $$lp $$l4 2> /dev/null' EXIT; \
-	$(MAKE) ci-flow THREADS=$(CI_FLOW_THREADS); flow=$$?; \
+	$(MAKE) ci-131 R131_THREADS=$(CI_FLOW_THREADS); flow=$$?; \
 	wait $$function; function_status=$$?; wait $$grade; grade_status=$$?; wait $$lp; lp_status=$$?; \
 	wait $$l4; l4_status=$$?; trap - EXIT; \
-	echo "function check of release 1.0 (beside the flow):"; cat $(FUNCTION_LOG); \
+	echo "function check of release 1.3.1 (beside the flow):"; cat $(FUNCTION_LOG); \
 	echo "the 1.6 GHz grade (beside the flow):"; cat $(GRADE_LOG); \
 	echo "the low-power revision (beside the flow):"; cat $(LP_LOG); \
 	echo "the 4-lane derivative (beside the flow):"; cat $(L4_LOG); \
-	[ $$flow -eq 0 ] || { echo "ci: the flow or one of its checks failed"; exit 1; }; \
+	[ $$flow -eq 0 ] || { echo "ci: release 1.3.1's flow or one of its checks failed"; exit 1; }; \
 	[ $$function_status -eq 0 ] || { echo "ci: the function check failed"; exit 1; }; \
 	[ $$grade_status -eq 0 ] || { echo "ci: the grade's flow or one of its checks failed"; exit 1; }; \
 	[ $$lp_status -eq 0 ] || { echo "ci: the low-power revision's flow or one of its checks failed"; exit 1; }; \
 	[ $$l4_status -eq 0 ] || { echo "ci: the 4-lane derivative's flow or one of its checks failed"; exit 1; }
 
-# The release 1.1 bench is left to the release 1.3 one, which runs all of ECO 1's tests on RTL
-# with ECO 1's patch, and to the DEF check, since that patch synthesizes to the signed-off layout.
-ci-flow:
-	$(MAKE) gds check
-	signoff run signoff/dml_doa.toml --early $(RESULTS)/9_repair_timing.def --out $(BUILD)/signoff/early
-	$(MAKE) report
-	python3 scripts/placed_slack.py $(REPORTS)/placed_slack.txt --pending signoff/pending
-	$(MAKE) route-check vt-check
-	$(MAKE) xcheck
-	$(MAKE) lanes-check
-	$(MAKE) scan-sim
-	$(MAKE) eco2-source
-	signoff run signoff/dml_doa_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/eco2_function -j $(THREADS)
-	$(MAKE) def-check pins-check
-	$(MAKE) eco2-route-check eco2-spare-check eco2-equiv
-
-# Sign-off of release 3.0, the 4-lane derivative: releases 1.0 to 1.4 and the grade rebuilt to
-# their GDS and their final DEFs compared with those that runs 21, 22, 27 and 33 signed off,
-# then release 3.0 built and signed off, with its own checks, its equivalence and the memory
-# clock gates' bench on its wrappers. signoff-1.0 to signoff-1.4, signoff-2.0 and signoff-3.0
-# sign off each release. Each check runs even when one before it failed, and the target fails
-# at the end.
-SIGNOFF_CHECKS = scan-sim xcheck check vt-check clock-report route-check hold-report route-usage
+# Sign-off of every release: each one built and signed off with its own checks, then the final
+# DEFs compared with the signed-off ones. Each check runs even when one before it failed, and
+# the target fails at the end. Releases 1.4.1 and 2.0.1 hold release 1.3.1's abstract, so
+# their runs build its layout first.
 # SIGNOFF_FLAGS=--record has the runs write their figures to runs/signoff.csv after a change that moves them.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0 signoff-3.0 def-check
+RELEASES = 1.3.1 1.4.1 2.0.1 3.0.1
+.PHONY: $(RELEASES:%=signoff-%) def-checks
 
 # $(call signoff_run,CONFIG): the whole run, whose log must end in SIGNOFF PASS
 define signoff_run
@@ -325,28 +339,36 @@ define signoff_run
 	grep -q 'SIGNOFF PASS' $(BUILD)/signoff_$(1).log || failed="$$failed pass-$(1)"
 endef
 
-# Final DEFs of releases 1.0 to 1.2 against run 21's, and of release 1.3 against run 22's. The
-# releases' own route checks and equivalence ran on these very layouts when they were signed off.
-def-check: $(RESULTS)/final.def $(ECO_RESULTS)/final.def $(SPARE_RESULTS)/final.def $(ECO2_RESULTS)/final.def
-	sha256sum --strict -c runs/21_final_def.sha256
-	sha256sum --strict -c runs/22_final_def.sha256
-
 signoff:
-	$(MAKE) gds
-	$(MAKE) eco
-	$(MAKE) spare
 	failed=""; \
-	$(MAKE) eco2 || failed="$$failed eco2"; \
-	$(MAKE) def-check || failed="$$failed def-check"; \
-	$(MAKE) grade || failed="$$failed grade"; \
-	$(MAKE) grade-def-check || failed="$$failed grade-def-check"; \
-	$(MAKE) lp || failed="$$failed lp"; \
-	$(MAKE) lp-def-check || failed="$$failed lp-def-check"; \
-	$(MAKE) signoff-3.0 || failed="$$failed signoff-3.0"; \
+	for release in $(RELEASES); do \
+	    $(MAKE) signoff-$$release || failed="$$failed signoff-$$release"; \
+	done; \
+	$(MAKE) def-checks || failed="$$failed def-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-# release 3.0, the 4-lane derivative
-signoff-3.0:
+def-checks:
+	failed=""; \
+	for check in 131-def-check lp-def-check grade-def-check 4l-def-check; do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "def-checks: failed:$$failed"; exit 1; fi
+
+# release 1.3.1, release 1.3 with the register-read mend
+signoff-1.3.1:
+	$(MAKE) 131 131-views
+	failed=""; \
+	$(call signoff_run,dml_doa_131); \
+	$(MAKE) 131-power-report || failed="$$failed 131-power-report"; \
+	$(MAKE) 131-checks || failed="$$failed 131-checks"; \
+	$(MAKE) 131-placed-check || failed="$$failed 131-placed-check"; \
+	$(MAKE) 131-pins-check || failed="$$failed 131-pins-check"; \
+	$(MAKE) 131-equiv || failed="$$failed 131-equiv"; \
+	$(MAKE) 131-bench-release || failed="$$failed 131-bench-release"; \
+	if [ -n "$$failed" ]; then echo "make signoff-1.3.1: failed:$$failed"; exit 1; fi
+
+# release 3.0.1, the 4-lane derivative
+signoff-3.0.1:
 	$(MAKE) 4l 4l-views
 	failed=""; \
 	$(call signoff_run,dml_doa_4l); \
@@ -356,11 +378,11 @@ signoff-3.0:
 	$(MAKE) 4l-pins-check || failed="$$failed 4l-pins-check"; \
 	$(MAKE) 4l-equiv || failed="$$failed 4l-equiv"; \
 	$(MAKE) 4l-macro-gate-check || failed="$$failed 4l-macro-gate-check"; \
-	if [ -n "$$failed" ]; then echo "make signoff-3.0: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-3.0.1: failed:$$failed"; exit 1; fi
 
-# release 1.4, the low-power revision
-signoff-1.4:
-	$(MAKE) lp lp-views
+# release 1.4.1, the low-power revision
+signoff-1.4.1:
+	$(MAKE) 131 lp lp-views
 	failed=""; \
 	$(call signoff_run,dml_doa_lp); \
 	$(MAKE) lp-power-report || failed="$$failed lp-power-report"; \
@@ -369,59 +391,26 @@ signoff-1.4:
 	$(MAKE) lp-pins-check || failed="$$failed lp-pins-check"; \
 	$(MAKE) lp-equiv || failed="$$failed lp-equiv"; \
 	$(MAKE) macro-gate-check macro-gate-mutant || failed="$$failed macro-gate-check"; \
-	$(MAKE) lp-def-check || failed="$$failed lp-def-check"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.4: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-1.4.1: failed:$$failed"; exit 1; fi
 
-# release 2.0, the 1.6 GHz grade
-signoff-2.0:
-	$(MAKE) grade grade-views
+# release 2.0.1, the 1.6 GHz grade
+signoff-2.0.1:
+	$(MAKE) 131 grade grade-views
 	failed=""; \
 	$(call signoff_run,dml_doa_1g6); \
 	$(MAKE) grade-checks || failed="$$failed grade-checks"; \
 	$(MAKE) grade-placed-check || failed="$$failed grade-placed-check"; \
 	$(MAKE) grade-pins-check || failed="$$failed grade-pins-check"; \
 	$(MAKE) grade-equiv || failed="$$failed grade-equiv"; \
-	$(MAKE) grade-def-check || failed="$$failed grade-def-check"; \
-	if [ -n "$$failed" ]; then echo "make signoff-2.0: failed:$$failed"; exit 1; fi
-
-signoff-1.3:
-	$(MAKE) eco2 eco2-views
-	failed=""; \
-	$(call signoff_run,dml_doa_eco2); \
-	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
-	$(MAKE) eco2-equiv || failed="$$failed eco2-equiv"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.3: failed:$$failed"; exit 1; fi
-
-signoff-1.2:
-	$(MAKE) spare spare-views
-	failed=""; \
-	$(call signoff_run,dml_doa_spare); \
-	$(MAKE) spare-checks || failed="$$failed spare-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.2: failed:$$failed"; exit 1; fi
-
-signoff-1.0:
-	$(MAKE) gds layout-views
-	failed=""; \
-	$(call signoff_run,dml_doa); \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.0: failed:$$failed"; exit 1; fi
-
-signoff-1.1:
-	$(MAKE) eco eco-views
-	failed=""; \
-	$(call signoff_run,dml_doa_eco1); \
-	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.1: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-2.0.1: failed:$$failed"; exit 1; fi
 
 # Workload power by class, unit and memory from a sign-off run's per-instance power and
 # activities (POWER_RUN names the run's folder under build/signoff, POWER_NETLIST the netlist
 # that it judged)
 .PHONY: power-report
-POWER_RUN ?= dml_doa_eco2
-POWER_NETLIST ?= $(ECO2_RESULTS)/final.v
-POWER_TITLE ?= Power of release 1.3 on the bench workload
+POWER_RUN ?= dml_doa_131
+POWER_NETLIST ?= $(R131_ECO_RESULTS)/final.v
+POWER_TITLE ?= Power of release 1.3.1 on the bench workload
 power-report: scripts/power_report.py
 	python3 scripts/power_report.py --instances $(BUILD)/signoff/$(POWER_RUN)/power/instances.tsv \
 	    --activity $(BUILD)/signoff/$(POWER_RUN)/activity/activity.tcl --netlist $(POWER_NETLIST) \

@@ -123,17 +123,25 @@ views-4l: 4l-views
 
 # The derivative in CI, beside the others: its flow through detailed routing to its final
 # layout with the spares and the ECO, the constraints' early check, the placed slack and the
-# floorplan and scan check on its placed layout, the route check, its pins and the equivalence
-# of its final netlist with its RTL
+# floorplan and scan check on its placed layout, its bench at 4 lanes, the route check, its
+# pins, the equivalence of its final netlist with its RTL and its final DEF against the
+# signed-off one
 .PHONY: ci-4l
 ci-4l: 4l-source
 	$(L4_MAKE) place
 	signoff run signoff/dml_doa_4l.toml --early $(L4_RESULTS)/9_repair_timing.def --out $(BUILD)/signoff/4l_early
 	$(L4_MAKE) report check CHECK_FLAGS=--no-pending
 	python3 scripts/placed_slack.py $(L4_RESULTS)/reports/placed_slack.txt --pending signoff/pending
+	signoff run signoff/dml_doa_4l.toml --only lock,design,bench --out $(BUILD)/signoff/4l_function -j 2
 	$(MAKE) 4l
 	$(MAKE) 4l-route-check 4l-pins-check
 	$(MAKE) 4l-equiv
+	$(MAKE) 4l-def-check
+
+# The derivative's final DEF against the signed-off one
+.PHONY: 4l-def-check
+4l-def-check: 4l
+	sha256sum --strict -c runs/43_final_def.sha256
 
 # The memory clock gates' bench and its mutants on the derivative's wrappers, which the lane
 # count leaves as release 1.4's

@@ -57,9 +57,11 @@ PLACE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED KEEP_S
 PLACE_VARS += $(if $(START_OFF_MACROS),START_OFF_MACROS)
 REPAIR_VARS = TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_HOLD_SLACK_MARGIN
 # Repairs behind the tree leave the clock network alone when LOCK_CLOCK_NETWORK is 1, and every
-# repair leaves the port buffers when KEEP_PORT_BUFFERS is 1. Settings that a release leaves
+# repair leaves the port buffers when KEEP_PORT_BUFFERS is 1 (only those of the ports that
+# KEEP_PORT_BUFFER_PINS names, where it is set). Settings that a release leaves
 # unset stay out of its sums, so that its stages are not redone.
-REPAIR_VARS += $(if $(LOCK_CLOCK_NETWORK),LOCK_CLOCK_NETWORK) $(if $(KEEP_PORT_BUFFERS),KEEP_PORT_BUFFERS)
+REPAIR_VARS += $(if $(LOCK_CLOCK_NETWORK),LOCK_CLOCK_NETWORK) $(if $(KEEP_PORT_BUFFERS),KEEP_PORT_BUFFERS) \
+    $(if $(KEEP_PORT_BUFFER_PINS),KEEP_PORT_BUFFER_PINS)
 
 # clock tree
 export MIN_CLOCK_LAYER = M4

@@ -1,5 +1,5 @@
-# Release 2.0: the 1.6 GHz speed grade of dml_doa. It synthesizes release 1.3's RTL (release
-# 1.0's with the patches of ECO 1 and ECO 2) for a main period of 625 ps and lays it out in a
+# Release 2.0.1: the 1.6 GHz speed grade of dml_doa. It synthesizes release 1.3.1's RTL
+# (release 1.0's with the patches of ECO 1, ECO 2 and the register-read mend) for a main period of 625 ps and lays it out in a
 # folder of its own with the 1.44 GHz part's scripts, floorplan queries, outline and pins. The
 # settings below are what the plan for the grade changes (the plan, section on the 1.6 GHz
 # grade); every other setting is the 1.44 GHz part's.
@@ -15,21 +15,25 @@ GRADE_SPARE_RESULTS := $(GRADE)/spare/pnr
 
 .PHONY: grade-source grade-synth grade-place grade-cts grade-route grade-layout grade
 
-# the RTL and bench of release 1.3, with a design description at the grade's period
+# the RTL and bench of release 1.3.1, with a design description at the grade's period
 grade-source: $(GRADE_SOURCE)/design.json
 
-$(GRADE_SOURCE)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(ECO2_PATCHES) scripts/eco_design.py \
+$(GRADE_SOURCE)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(MEND_PATCHES) scripts/eco_design.py \
                              constraints/func_1g6.sdc
-	$(call patched_copy,$(ECO2_PATCHES),--period-ns $(GRADE_PERIOD_NS) --sdc constraints/func_1g6.sdc)
+	$(call patched_copy,$(MEND_PATCHES),--period-ns $(GRADE_PERIOD_NS) --sdc constraints/func_1g6.sdc)
 
 # The grade's runs take six threads beside the 1.44 GHz flow's eight; CI gives it three.
 GRADE_THREADS ?= 6
 
 # What the plan changes for the grade: repairs may change Vt, SLVT cells with 20 ps to spare
-# go back to LVT after the last repair down to 27% of the cells, and placement aims at a
-# density of 0.56, since the grade's pair tiles fill to 50 to 51%.
+# go back to LVT after the last repair down to 27% of the cells, placement aims at a density of
+# 0.56, since the grade's pair tiles fill to 50 to 51%, and repairs keep the buffers of the reset
+# pins, since run 39's setup repair removed that of rst_n. Holding every port buffer left port
+# inputs 1 to 6 ps short of setup at SS in run 39, since the repairs could no longer trade the
+# port buffers against the hold buffers behind them.
 GRADE_SETTINGS ?= SYNTH_LEAK_PRICE=0.1 KEEP_SIZING_VT=0 VT_RECOVER_TARGET=27 VT_RECOVER_MARGIN=20 \
-    VT_RECOVER_SCRIPT=flow/vt_recover.tcl PLACE_DENSITY=0.56
+    VT_RECOVER_SCRIPT=flow/vt_recover.tcl PLACE_DENSITY=0.56 KEEP_PORT_BUFFERS=1 \
+    KEEP_PORT_BUFFER_PINS="rst_n reg_rst_n"
 
 # The 1.44 GHz flow's targets, run in the grade's folder on its RTL and constraints
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) GRADE=$(GRADE) THREADS=$(GRADE_THREADS) RESULTS=$(GRADE_RESULTS) \
@@ -53,10 +57,18 @@ grade-route: grade-source
 grade-layout: grade-source
 	$(GRADE_MAKE) gds
 
-# spare cells by release 1.2's plan (mix, grid and reach) in the grade's routed layout, which
-# then is the grade's final layout
+# Spare cells by release 1.2's plan (mix, grid and reach) in the grade's routed layout, then
+# the last setup misses mended by threshold swaps at the grade's period, as in release 1.4.1.
+# Run 39 missed setup by 5.9 ps at SS on port inputs, whose held port buffers and hold buffers
+# the route's repair could no longer trade. The ECO's layout is the grade's final layout.
+GRADE_ECO := $(GRADE)/eco_timing
+GRADE_ECO_RESULTS := $(GRADE_ECO)/pnr
+
+$(eval $(call eco_timing_stage,$(GRADE_ECO),$(GRADE_SPARE_RESULTS),$(GRADE_THREADS)))
+
 grade: grade-source
 	$(GRADE_MAKE) spare
+	$(MAKE) --no-print-directory SDC_FILE=constraints/flow_1g6.sdc $(GRADE_ECO_RESULTS)/final.gds
 
 # Setup endpoints that fail at the grade's period, by class (scripts/gap_classes.py): on the
 # routed and extracted database of release 1.3 (gap-1.3), or on the grade's placed database
@@ -87,16 +99,20 @@ grade-gap-placed: grade-source
 grade-make: grade-source
 	$(GRADE_MAKE) $(GRADE_TARGETS)
 
-# The grade's views and checks on its final layout (with the spares). Its results are never
-# remade from other stages (-o). The spare cells stay out of the scan chains, so the scan
+# The grade's views and checks on its final layout (the ECO's). Its results are never remade
+# from other stages (-o). The ECO routes nothing, so the route check reads the logs of the
+# spare stage's routes. The spare cells stay out of the scan chains, so the scan
 # checks leave out cells of the spare prefix and count them. The tree builder's copies of the
 # south port branch's buffer hang 180 port registers from the trunk, an open item of the grade,
 # so its clock report counts them without failing.
 GRADE_VIEWS := $(GRADE)/views
-GRADE_FINAL_MAKE = $(GRADE_MAKE) RESULTS=$(GRADE_SPARE_RESULTS) REPORTS=$(GRADE_SPARE_RESULTS)/reports \
+GRADE_FINAL_MAKE = $(GRADE_MAKE) RESULTS=$(GRADE_ECO_RESULTS) REPORTS=$(GRADE_ECO_RESULTS)/reports \
     VIEWS=$(GRADE_VIEWS) SYN=$(GRADE)/syn HOLD_TREE_DB=$(GRADE_RESULTS)/11_repair_clock.odb \
-    CHECK_DEF=$(GRADE_SPARE_RESULTS)/final.def CHECK_FLAGS="--routed --spares $(SPARE_PREFIX)" ROUTE_LOG=spares.log \
+    CHECK_DEF=$(GRADE_ECO_RESULTS)/final.def CHECK_FLAGS="--routed --spares $(SPARE_PREFIX)" \
+    LOGS=$(GRADE_SPARE_RESULTS)/logs ROUTE_LOG=spares.log \
+    SPARE_RESULTS=$(GRADE_ECO_RESULTS) SPARE_REPORTS=$(GRADE_ECO_RESULTS)/reports \
     SCAN_TRACE_FLAGS="--spares $(SPARE_PREFIX)" PICTURE=$(GRADE)/dml_doa.png CLOCK_SUMMARY_FLAGS= \
+    $(foreach file,final.odb final.def final.v final.gds,-o $(GRADE_ECO_RESULTS)/$(file)) \
     $(foreach file,final.odb final.def final.v final.gds 13_detail_route.odb,-o $(GRADE_SPARE_RESULTS)/$(file)) \
     -o $(GRADE)/syn/dml_doa.v
 
@@ -132,22 +148,22 @@ grade-checks: grade
 # stands under its pending row.
 .PHONY: grade-placed-check
 grade-placed-check: grade
-	$(GRADE_MAKE) check CHECK_FLAGS="--slvt-def $(GRADE_SPARE_RESULTS)/final.def"
+	$(GRADE_MAKE) check CHECK_FLAGS="--slvt-def $(GRADE_ECO_RESULTS)/final.def"
 
 # equivalence of the grade's final netlist with its RTL
 grade-equiv: grade
 	$(GRADE_FINAL_MAKE) equiv
 
-# The grade's final DEF against the one that run 27 signed off
+# The grade's final DEF against the signed-off one
 .PHONY: grade-def-check
 grade-def-check: grade
-	sha256sum --strict -c runs/27_final_def.sha256
+	sha256sum --strict -c runs/42_final_def.sha256
 
 # The grade's pins against release 1.3's: the committed place_pin file, which its floorplan
 # sources, must be what the grade's final DEF gives (and, in CI, what release 1.0's gives).
 .PHONY: grade-pins-check pins-check
 grade-pins-check: grade
-	python3 scripts/pin_places.py --def $(GRADE_SPARE_RESULTS)/final.def --check flow/pin_places.tcl
+	python3 scripts/pin_places.py --def $(GRADE_ECO_RESULTS)/final.def --check flow/pin_places.tcl
 
 pins-check: $(RESULTS)/final.def
 	python3 scripts/pin_places.py --def $(RESULTS)/final.def --check flow/pin_places.tcl
@@ -165,3 +181,4 @@ ci-grade: grade-source
 	$(MAKE) grade
 	$(MAKE) grade-placed-check grade-route-check grade-pins-check
 	$(MAKE) grade-equiv
+	$(MAKE) grade-def-check

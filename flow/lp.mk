@@ -1,12 +1,12 @@
-# Release 1.4: the low-power revision of the 1.44 GHz part. It synthesizes release 1.3's RTL
-# with the low-power patch (each memory clocked through a gate in its wrapper) and lays it
+# Release 1.4.1: the low-power revision of the 1.44 GHz part. It synthesizes release 1.3.1's
+# RTL with the low-power patch (each memory clocked through a gate in its wrapper) and lays it
 # out in a folder of its own with the 1.44 GHz part's scripts, floorplan queries, outline,
 # pins and period. The settings below are what the plan for the revision changes (the plan,
 # section on the low-power revision); every other setting is the 1.44 GHz part's.
 
 LP ?= $(BUILD)/lp
 LP_RTL_PATCH := eco/low_power_rtl.patch
-LP_PATCHES := $(ECO2_PATCHES) $(LP_RTL_PATCH)
+LP_PATCHES := $(MEND_PATCHES) $(LP_RTL_PATCH)
 LP_SOURCE := $(LP)/source
 LP_RTL_FILES := $(patsubst rtl/%,$(LP_SOURCE)/rtl/%,$(RTL_FILES))
 LP_RESULTS := $(LP)/pnr
@@ -14,7 +14,7 @@ LP_SPARE_RESULTS := $(LP)/spare/pnr
 
 .PHONY: lp-source lp-synth lp-place lp-cts lp-route lp-layout lp
 
-# the RTL and bench of release 1.3 with the low-power patch
+# the RTL and bench of release 1.3.1 with the low-power patch
 lp-source: $(LP_SOURCE)/design.json
 
 $(LP_SOURCE)/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(LP_PATCHES) scripts/eco_design.py
@@ -56,31 +56,6 @@ lp-layout: lp-source
 # every wire. The ECO's layout is the revision's final layout.
 LP_ECO := $(LP)/eco_timing
 LP_ECO_RESULTS := $(LP_ECO)/pnr
-LP_ECO_SETUP_MARGIN = 2
-
-# $(call eco_timing_stage,ECO FOLDER,SPARE RESULTS,THREADS): the ECO stage's rules, extraction of
-# the spare stage's layout at each corner and threshold swaps on it, for each release that has one
-define eco_timing_stage
-$(1)/spef/$(TOP)_%.spef: $(2)/final.odb flow/view_spef.tcl
-	@mkdir -p $$(@D)
-	INPUT_DB=$$< THREADS=$(3) CORNER=$$* EXTRACTION_MODEL=$$(VIEWS_EXTRACTION_MODEL_$$*) SPEF_OUT=$$@ \
-	    $$(LAYOUT) flow/view_spef.tcl > $$(@D)/spef_$$*.log 2>&1 || { tail -20 $$(@D)/spef_$$*.log; exit 1; }
-	grep -q '^\*D_NET' $$@
-
-$(1)/pnr/final.odb: $(2)/final.odb $(1)/spef/$(TOP)_slow.spef $(1)/spef/$(TOP)_fast.spef flow/eco_timing.tcl flow/load.tcl
-	@mkdir -p $(1)/pnr/logs $(1)/pnr/reports
-	$$(POST_CTS) KEEP_SIZING_VT=0 THREADS=$(3) INPUT_DB=$$< RESULTS=$(1)/pnr REPORTS=$(1)/pnr/reports \
-	    SPEF_SLOW=$(1)/spef/$(TOP)_slow.spef SPEF_FAST=$(1)/spef/$(TOP)_fast.spef ECO_SETUP_MARGIN=$$(LP_ECO_SETUP_MARGIN) \
-	    $$(LAYOUT) flow/eco_timing.tcl > $(1)/pnr/logs/eco_timing.log 2>&1 \
-	    || { tail -20 $(1)/pnr/logs/eco_timing.log; exit 1; }
-	grep 'ECO:' $(1)/pnr/logs/eco_timing.log
-
-$(1)/pnr/final.def $(1)/pnr/final.v: $(1)/pnr/final.odb
-
-$(1)/pnr/final.gds: $(1)/pnr/final.def scripts/merge_gds.py
-	python3 scripts/merge_gds.py --def $$< --out $$@ > $(1)/pnr/logs/merge_gds.log 2>&1 \
-	    || { tail -20 $(1)/pnr/logs/merge_gds.log; exit 1; }
-endef
 
 $(eval $(call eco_timing_stage,$(LP_ECO),$(LP_SPARE_RESULTS),$(LP_THREADS)))
 
@@ -169,8 +144,9 @@ ci-lp: lp-source
 	$(MAKE) lp
 	$(MAKE) lp-route-check lp-pins-check
 	$(MAKE) lp-equiv
+	$(MAKE) lp-def-check
 
-# The revision's final DEF against the one that run 33 signed off
+# The revision's final DEF against the signed-off one
 .PHONY: lp-def-check
 lp-def-check: lp
-	sha256sum --strict -c runs/33_final_def.sha256
+	sha256sum --strict -c runs/41_final_def.sha256

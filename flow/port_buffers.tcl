@@ -2,9 +2,15 @@
 
 # The buffer between each port and the logic gets dont_touch while the repairs run, since
 # a setup repair that removes it leaves the port on logic, which the sign-off fails.
+# KEEP_PORT_BUFFER_PINS, where set, names the only ports whose buffers are held.
 proc hold_port_buffers {} {
     set ::port_buffers_held {}
+    set pins {}
+    if {[info exists ::env(KEEP_PORT_BUFFER_PINS)]} {
+        set pins $::env(KEEP_PORT_BUFFER_PINS)
+    }
     foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[llength $pins] && [lsearch -exact $pins [$bterm getName]] < 0} continue
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         foreach iterm [$net getITerms] {

@@ -108,7 +108,18 @@ proc stitch_chains {block domain clock count ordered first_port} {
         }
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $source
-        $buffer setLocation {*}[[lindex $members end] getLocation]
+
+        # The buffer goes at the pin, inside the core, and the wire from the chain's end runs
+        # ahead of it. A buffer left at the chain's end drives the wire to the pin itself, which
+        # no repair can buffer while the port buffers are held (run 39, scan_out[2]: 0.333 ns
+        # slew at SS over some 285 um).
+        set pin [[$block findBTerm scan_out\[$port\]] getBBox]
+        set core [$block getCoreArea]
+        set width [[$buffer getMaster] getWidth]
+        set height [[$buffer getMaster] getHeight]
+        set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         puts "Stitch: chain $port on $clock, [llength $members] flops"
     }

@@ -34,6 +34,8 @@ proc recover_vt {margin target_pct} {
     set limit [expr {int(floor($target_pct * $cells / 100.0))}]
     set candidates {}
     foreach inst $slvt {
+        # held cells (port buffers) keep their Vt
+        if {[$inst isDoNotTouch]} continue
         set slack [inst_setup_slack $inst]
         if {$slack > $margin} { lappend candidates [list $slack $inst] }
     }
