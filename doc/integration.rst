@@ -304,7 +304,9 @@ port knows when the clk domain is in reset.
 Beats on the data ports and accesses to reg_clk-domain registers are served
 normally from the first cycle after either reset. The memories keep their
 contents through both resets, the steering grid included, so the grid needs
-loading after power-up and afterwards only when it changes. The host must not
+loading after power-up and when it changes, and after a clk reset that cut a
+load or followed a grid fault, the host must reload the grid before
+detections arrive, or write 0 to CTRL.RUN first. The host must not
 access clk-domain registers while clk is stopped and rst_n is high, because
 such an access waits for clk. The interface document gives the whole
 behaviour, including an access cut short by a reg_clk reset (Interface of
@@ -344,8 +346,9 @@ Registers
 The register map (addresses, access, reset values and fields) and the
 register port's handshake are given in the interface document (Interface of
 dml_doa, sections Registers and Register port). Registers from 0x0000 to
-0x7FFC are in the clk domain and take about six reg_clk cycles an access.
-Those from 0x8000 up are in the reg_clk domain and take about three.
+0x7FFC are in the clk domain, and those from 0x8000 up in the reg_clk
+domain, whose accesses are shorter (Interface of dml_doa, section Register
+port, gives the edge on which reg_ack rises).
 
 In release 1.3, a framing fault that ends a steering load (the event that
 LOAD_ERRORS counts) also clears CTRL.RUN and sets STATUS bit 4, GRID_FAULT,

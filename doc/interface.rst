@@ -72,7 +72,8 @@ up to that one is accepted and thrown away.
 
 The block buffers 64 detections. det_tready is low while 64 detections wait
 in the buffer, and rises when the oldest one has been read into the
-estimator. A detection is taken into the estimator at most once and in
+estimator. It may also be low for single cycles while 63 wait and the next
+beat could complete the 64th, and is high otherwise outside a reset. A detection is taken into the estimator at most once and in
 arrival order.
 
 Steering load (``steer_``, clk)
@@ -114,14 +115,15 @@ Beats that follow a load which ended without its steer_tlast are dropped as
 beats outside a load, up to the next beat with steer_tuser, so a load that
 lost its last beat's steer_tlast never holds the grid.
 
-A load holds the grid from its first beat to its last. A detection already
+A load holds the grid from its start to its last beat. A detection already
 running when a load's first beat arrives finishes on the old grid, and the
 load waits for it with steer_tready low. No detection starts while a load
 holds the grid. When a load and a detection both wait for the grid, the load
 goes first. Every detection is therefore estimated on exactly one grid.
 A load that waits for the grid is taken into the port's registers for up to
 four beats before steer_tready falls. A load that does not wait is taken at
-one beat a cycle, after one idle cycle at its first beat. The
+one beat a cycle, except that steer_tready is low for two cycles after its
+second beat (one when its first beat cuts a running load). The
 grid memory keeps its contents through every reset, and a load cut short by
 a reset or a framing fault leaves the points it has written.
 
@@ -138,8 +140,8 @@ A framing fault leaves the grid partly written, so the block stops starting
 detections and says why. In the cycle that a fault is reported, CTRL.RUN is
 cleared and STATUS.GRID_FAULT is set. Detections that wait in the buffer stay
 there, and the buffer goes on taking new ones until it is full. No detection
-runs at that moment, because a load holds the grid from its first beat to
-its last and a detection never starts while it does. The host recovers by
+runs at that moment, because a load holds the grid from its start to its
+last beat and a detection never starts while it does. The host recovers by
 loading the grid again and then writing 1 to CTRL.RUN, after which the
 waiting detections start in order.
 
@@ -206,8 +208,9 @@ reg_addr and reg_wdata, and holds all four until reg_ack is high. The block
 performs the access exactly once and raises reg_ack, with the read data on
 reg_rdata for a read. The host then lowers reg_req, the block lowers reg_ack,
 and the host may start the next access once reg_ack is low. reg_rdata is zero
-after a write. An access to a clk-domain register takes about six reg_clk
-cycles, and one to a reg_clk-domain register about three.
+after a write. With clk at its rated frequency, reg_ack rises on the fifth
+reg_clk edge after reg_req rises for a clk-domain register, and on the
+second edge for a reg_clk-domain register.
 
 Registers
 ---------
@@ -254,7 +257,8 @@ STATUS fields:
 
 * BUSY is set from the cycle a detection is taken from the buffer until its
   result is written to the queue.
-* LOADING is set while a steering load holds the grid.
+* LOADING is set from a load's start to its last beat, including while it
+  waits for a running detection.
 * DET_FULL is set while 64 detections wait, and DET_COUNT (0 to 64) gives how
   many wait, a detection being counted from its last beat.
 * RES_FULL is set while 128 results wait, and RES_COUNT (0 to 128) gives how
@@ -274,6 +278,12 @@ Counters:
   at 4.
 * DET_CYCLES holds, for the last detection finished, the clk cycles from the
   cycle it was taken from the buffer to the cycle its result was written.
+* The detection time of the specification (18,000 cycles at 8 lanes, 36,000
+  at 4) bounds the cycles from the cycle a detection's last beat is taken to
+  the cycle its result's beat 0 is valid, with the estimator idle and room in
+  the result queue. At 8 lanes the block takes 12,513 such cycles (DET_CYCLES
+  12,507, and 12,472 cycles between the results of back-to-back detections),
+  at 4 lanes 24,853 (24,847 and 24,812).
 * DET_DROPPED, LOAD_DROPPED, LOAD_ERRORS and REFUSED saturate. At 0xFFFF a
   further event leaves the count at 0xFFFF, and after a clearing write the
   count starts again from 0 with the next event. Release 1.0 of the block
@@ -303,9 +313,9 @@ A reset of the clk domain (rst_n low) alone:
   load in progress (its points written so far stay in the grid), and stops a
   running estimate without a result;
 * returns every clk-domain register to its reset value, so RUN is set and
-  GRID_FAULT cleared. The grid keeps what the faulty load wrote, so after a
-  clk reset that follows a grid fault the host must reload the grid before
-  detections arrive, or write 0 to CTRL.RUN first.
+  GRID_FAULT cleared. The grid keeps what a cut or faulty load wrote, so
+  after a clk reset that cut a load or followed a grid fault, the host must
+  reload the grid before detections arrive, or write 0 to CTRL.RUN first.
 
 det_tready and steer_tready rise within four clk cycles after rst_n rises, and
 a beat offered in the first cycle that they are high is accepted. Queued
@@ -350,6 +360,15 @@ snapshot load of another            the load reads the other banks around it
 load's first beat during a running  the detection finishes on the old grid;
 detection                           the load then holds the grid
 load waiting and detections queued  the load goes first
+load's first beat and a detection's with RUN set, the estimator idle and the
+last beat                           port empty, the load goes first when its
+                                    first beat is taken in the same cycle as
+                                    the detection's last beat or earlier, and
+                                    the detection when its last beat was
+                                    taken a cycle or more before
+load start while a finished result  the load starts at once; the waiting
+waits for room in the result queue  result stays as estimated on the old
+                                    grid
 detection buffer full               det_tready low until a slot frees
 result queue full                   the finished result waits; no new
                                     detection starts; the buffer fills
@@ -370,8 +389,9 @@ event at a 16-bit counter that      the count stays at 0xFFFF; a clearing
 holds 0xFFFF                        write in that cycle still wins
 STEER_BASE or STEER_POINTS written  the running load keeps the values read
 during a load                       at its first beat
-access during a clk reset           refused at once, counted in REFUSED,
-                                    whether the address is mapped or not
+access during a clk reset           for addresses below 0x8000, refused at
+                                    once and counted in REFUSED, whether
+                                    the address is mapped or not
 access during a reg_clk reset       held until the reset ends, then served
 first cycle after either reset      beats and reg_clk-domain accesses are
                                     served normally; a clk-domain access is

@@ -156,7 +156,10 @@ cycle at both lane counts.
 A detection costs about 20 cycles of snapshot load, 3 x 256 x 16 = 12,288
 cycles of sweeps, about 30 cycles of fill and drain for each sweep and two
 fixed-vector loads, which is about 12,500 cycles against the specification's
-18,000 at 8 lanes, and about 25,000 against 36,000 at 4 lanes. The divider and
+18,000 at 8 lanes, and about 25,000 against 36,000 at 4 lanes. The figure
+bounds the cycles from the cycle a detection's last beat is taken to the
+cycle its result's beat 0 is valid, with the estimator idle and room in the
+result queue. The divider and
 the result write overlap the next detection.
 
 Memories
@@ -297,11 +300,11 @@ the north-west arm) and a band of rows at the other.
 * Tile 3 stands in the east part of the north-west arm, over the central
   column.
 * The central column holds the reduction tree, accumulators, coefficient
-  unit, sequencer and, at its south end above the res_ pins, the two
+  unit, sequencer and, at its south end above the res\_ pins, the two
   result-queue macros.
 * The detection buffer (two columns of two macros), the ingress, the compare
   unit and the divider stand in the west part of the north-west arm, next to
-  the det_ pins.
+  the det\_ pins.
 * The south strip holds the port registers, the steering distribution
   registers and the register port.
 
@@ -312,8 +315,8 @@ tiles hold 46.5 to 47.5% (run 14). Wider tiles, caps on the tiles' density and
 60% utilization were tried (runs 04, 05 and 10) without reaching 45%, so the
 item stays open.
 
-Pins follow the data flow: det_ on the west edge, and steer_, res_, reg_,
-scan_, the clocks and the resets on the south edge, none on the notch's edges.
+Pins follow the data flow: det\_ on the west edge, and steer\_, res\_, reg\_,
+scan\_, the clocks and the resets on the south edge, none on the notch's edges.
 The clk pin sits on the south edge at about 0.42 S, below the L's centroid.
 
 The power grid has M1 and M2 follow-pin rails, M5 and M6 straps, M7 straps
@@ -356,8 +359,8 @@ A stage has 694 ps, less 20 ps of uncertainty, 5% OCV and the register
 overhead, which leaves about 550 ps of logic and wire at the slow corner. The
 SRAM read takes 218 ps plus the 10% derate of a typical-only view to its
 output register. The multipliers take two stages, and the cross-multiplication
-of the compare unit is iterative, 3 bits a step. The det_ inputs have about
-420 ps after their 250 ps budget, the steer_ inputs about 290 ps and the res_
+of the compare unit is iterative, 3 bits a step. The det\_ inputs have about
+420 ps after their 250 ps budget, the steer\_ inputs about 290 ps and the res\_
 outputs about 340 ps, so each is a single register at the pin. Long
 broadcasts (register-file addresses, coefficient, snapshot rows, steering load
 data) are pipelined by replicated registers near their loads. SLVT stays at or
