@@ -30,10 +30,11 @@ GRADE_THREADS ?= 6
 # 0.56, since the grade's pair tiles fill to 50 to 51%, and repairs keep the buffers of the reset
 # pins, since run 39's setup repair removed that of rst_n. Holding every port buffer left port
 # inputs 1 to 6 ps short of setup at SS in run 39, since the repairs could no longer trade the
-# port buffers against the hold buffers behind them.
+# port buffers against the hold buffers behind them. No cell starts on a memory, since with the
+# mend lane 7 kept only 1,035 of its 1,197 registers in tile 3 (run 39).
 GRADE_SETTINGS ?= SYNTH_LEAK_PRICE=0.1 KEEP_SIZING_VT=0 VT_RECOVER_TARGET=27 VT_RECOVER_MARGIN=20 \
     VT_RECOVER_SCRIPT=flow/vt_recover.tcl PLACE_DENSITY=0.56 KEEP_PORT_BUFFERS=1 \
-    KEEP_PORT_BUFFER_PINS="rst_n reg_rst_n"
+    KEEP_PORT_BUFFER_PINS="rst_n reg_rst_n" START_OFF_MACROS=1
 
 # The 1.44 GHz flow's targets, run in the grade's folder on its RTL and constraints
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) GRADE=$(GRADE) THREADS=$(GRADE_THREADS) RESULTS=$(GRADE_RESULTS) \

@@ -27,8 +27,10 @@ LP_THREADS ?= 6
 # memories took, the tree builder makes no copies of clock buffers, repairs behind the tree
 # leave the clock network alone, repairs keep every port buffer (run 31's setup repair removed
 # that of reg_addr[3]), and placement aims at a density of 0.56, since at 0.52 lane 6 kept only
-# 89% of its registers in tile 3 (run 29).
-LP_SETTINGS ?= MACRO_CLOCK_GATES=1 CLOCK_GATE_COPIES=0 LOCK_CLOCK_NETWORK=1 KEEP_PORT_BUFFERS=1 PLACE_DENSITY=0.56
+# 89% of its registers in tile 3 (run 29), and no cell starts on a memory, since with the mend
+# lane 2 kept only 886 of its 1,197 registers in tile 1 (run 39).
+LP_SETTINGS ?= MACRO_CLOCK_GATES=1 CLOCK_GATE_COPIES=0 LOCK_CLOCK_NETWORK=1 KEEP_PORT_BUFFERS=1 PLACE_DENSITY=0.56 \
+    START_OFF_MACROS=1
 
 # the 1.44 GHz flow's targets, run in the revision's folder on its RTL
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) LP=$(LP) THREADS=$(LP_THREADS) RESULTS=$(LP_RESULTS) \
