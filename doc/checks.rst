@@ -13,87 +13,76 @@ Running
 -------
 
 CI runs ``make ci`` through ``.ci/run``. After the model's checks it starts
-the sign-off command's function check of release 1.0, the 1.6 GHz grade's
-own CI steps, those of the low-power revision (release 1.4) and those of the
-4-lane derivative (release 3.0), and runs the 1.44 GHz flow beside them,
-since none reads what another writes. The flow stops at its first failure,
-and CI fails at the end if the flow, the function check, the grade, the
-revision or the derivative failed. The flow takes 5 threads, the grade 3,
-the revision 3 and the derivative 4, within the machine's 15 cores; the
-function check's 4 jobs run in the first minutes, while the layouts are in
-synthesis. The thread count does not change a layout (run 29). The steps are
-these.
+the sign-off command's function check of release 1.3.1, the 1.6 GHz grade's
+own CI steps (release 2.0.1), those of the low-power revision (release
+1.4.1) and those of the 4-lane derivative (release 3.0.1), and runs release
+1.3.1's flow beside them, since none reads what another writes. The flow
+stops at its first failure, and CI fails at the end if the flow, the
+function check, the grade, the revision or the derivative failed. The flow
+takes 5 threads, the grade 3, the revision 3 and the derivative 4, within
+the machine's 15 cores; the function check's 4 jobs run in the first
+minutes, while the layouts are in synthesis. The thread count does not
+change a layout (run 29). The steps are these.
 
 1. The model's self-checks and the slot check.
 2. The case generator, whose output must equal tests/cases byte for byte.
-3. ``signoff run signoff/dml_doa.toml --only
-   lock,design,bench,mutants,coverage``, beside steps 7 to 15.
-4. The grade (``make ci-grade``), beside steps 7 to 15: its sources at
+3. ``signoff run signoff/dml_doa_131.toml --only
+   lock,design,bench,mutants,coverage`` on release 1.3.1's patched sources,
+   beside steps 7 to 13.
+4. The grade (``make ci-grade``), beside steps 7 to 13: its sources at
    0.625 ns, synthesis and placement, ``signoff run
    signoff/dml_doa_1g6.toml --early`` on its placed DEF, its placed slack,
-   the clock tree, routing and the spare cells to its final layout, the
-   floorplan and scan check on its placed DEF (the SLVT share judged on the
-   final cells, since the grade recovers Vt after its last repair), its
-   route check and pins check, and the equivalence check of its final
-   netlist.
-5. The low-power revision (``make ci-lp``), beside steps 7 to 15: its
+   the clock tree, routing, the spare cells and the ECO of threshold swaps
+   to its final layout, the floorplan and scan check on its placed DEF (the
+   SLVT share judged on the final cells, since the grade recovers Vt after
+   its last repair), its route check and pins check, the equivalence check
+   of its final netlist and its DEF check.
+5. The low-power revision (``make ci-lp``), beside steps 7 to 13: its
    sources, ``signoff run signoff/dml_doa_lp.toml --only
    lock,design,bench``, the memory clock gate bench and its two broken
    gates, synthesis and placement, ``signoff run --early`` on its placed
    DEF, its placed slack and the floorplan and scan check on its placed
    DEF, the clock tree, routing, the spare cells and the ECO of threshold
-   swaps to its final layout, its route check and pins check, and the
-   equivalence check of its final netlist.
-6. The 4-lane derivative (``make ci-4l``), beside steps 7 to 15: its
+   swaps to its final layout, its route check and pins check, the
+   equivalence check of its final netlist and its DEF check.
+6. The 4-lane derivative (``make ci-4l``), beside steps 7 to 13: its
    sources at LANES = 4, synthesis and placement, ``signoff run
    signoff/dml_doa_4l.toml --early`` on its placed DEF, the floorplan and
-   scan check on its placed DEF with nothing pending, its placed slack, the
-   clock tree, routing, the spare cells and the ECO of threshold swaps to
-   its final layout, its route check and pins check, and the equivalence
-   check of its final netlist.
-7. Synthesis of the design at full size, placement, the clock tree, global
-   and detailed routing, fillers and the GDS.
+   scan check on its placed DEF with nothing pending, its placed slack,
+   ``signoff run signoff/dml_doa_4l.toml --only lock,design,bench`` (the
+   bench at 4 lanes), the clock tree, routing, the spare cells and the ECO
+   of threshold swaps to its final layout, its route check and pins check,
+   the equivalence check of its final netlist and its DEF check.
+7. Release 1.3.1's synthesis at full size, placement, the clock tree, global
+   and detailed routing, the spare cells, the ECO of threshold swaps and the
+   GDS (``make ci-131``).
 8. The floorplan and scan check on the placed design, and
    ``signoff run --early`` on its DEF.
-9. The placed slack, then the route check, which times the routed layout at
+9. The placed slack, then the route check, which times the final layout at
    SS and FF on extracted parasitics and fails on overflow, a router
-   violation or negative slack that signoff/pending does not list.
+   violation or negative slack that signoff/pending does not list, and the
+   pins check against flow/pin_places.tcl.
 10. The Vt mix of the final netlist.
 11. The four-state reset check on the RTL and the synthesized netlist, and
     the LANES elaboration check.
 12. The scan shift simulation on the final netlist.
-13. ECO 2's bench: the patched copy of the sources (``make eco2-source``)
-    and ``signoff run signoff/dml_doa_eco2.toml --only lock,design,bench``.
-14. The final DEFs of releases 1.0 to 1.3, rebuilt by ECO 1, the spare stage
-    and ECO 2 on the release database, compared with the checksums of the
-    DEFs that runs 21 and 22 signed off (``make def-check``), and the pins
-    of release 1.0's DEF against the grade's place_pin file (``make
-    pins-check``).
-15. The route check on ECO 2's layout (``make eco2-route-check``), the spare
-    check with the used spares (``make eco2-spare-check``), and the
-    equivalence check of its final netlist, the last of the flow, against
-    the patched RTL (``make eco2-equiv``).
+13. The equivalence check of the final netlist with the patched RTL, and the
+    final DEF against the checksum of the signed-off one (``make
+    131-def-check``).
 
-Some checks that CI ran for release 1.2 are left to others that make them
-redundant.
+A DEF check compares a release's final DEF with the checksum that its run
+recorded (runs/40_final_def.sha256 to runs/43_final_def.sha256). A DEF that
+equals a recorded one byte for byte has the same cells, connections and
+wires, so it has the netlist, routing and timing that the run's checks saw;
+CI builds the four releases at other thread counts than those runs. None of
+the four has passed its sign-off run yet (runs/40_mend_signoff.rst).
 
-* The DEF check stands for the checks of the earlier releases' layouts: the
-  equivalence check of release 1.0's final netlist, the route check and
-  equivalence check of ECO 1's layout, and the route check, spare check and
-  equivalence check of the release 1.2 layout. A DEF that equals a
-  signed-off one byte for byte has the same cells, connections and wires, so
-  it has the netlist, routing and timing that those checks and the sign-off
-  runs of runs 20 and 21 passed on. The DEFs repeat across builds: run 21
-  rebuilt the release 1.0 and 1.1 DEFs from a clean checkout with run 20's
-  checksums, and run 22 and both CI runs below rebuilt all three with run
-  21's (all at THREADS=8; the thread count does not change a layout, run 29). The route check of
-  release 1.0 stays, because its reports are built anyway for the placed
-  slack.
-* The release 1.1 bench (``signoff run signoff/dml_doa_eco1.toml --only
-  lock,design,bench``) is left to the release 1.3 bench, which holds every
-  run and check of ECO 1's test patch (those that read STATUS now expect
-  GRID_FAULT too) on RTL that carries ECO 1's RTL patch, and to the DEF
-  check, in which that RTL patch synthesizes to the signed-off layout.
+Releases 1.0 to 1.3 (release 1.0's flow on rtl/, ECO 1, the spare stage and
+ECO 2's metal change) are no longer built by CI or ``make signoff``. Their
+make includes, patches and scripts stay in the tree, because releases 1.3.1
+and later stack on ECO 1's and ECO 2's patches and take the spare stage. At
+commit 1a007f1 ``make signoff`` rebuilt them to the DEFs that runs 21 and 22
+signed off, and ``make ci`` ran ECO 2's flow and checks.
 
 On a clean checkout with an empty home and the machine to itself, at
 THREADS=8, ``.ci/run`` passed in these times.
@@ -154,38 +143,34 @@ ended with ECO 2's equivalence check at 9.8. The derivative's final DEF
 equalled run 38's at 4 threads. No check was left out, and the four layouts
 and the function check share the 15 cores.
 
-``make signoff`` runs outside CI. It builds release 1.0 through every stage
-to the GDS, runs ECO 1 on that database to the GDS of release 1.1, adds the
-spare cells of release 1.2 and makes ECO 2 on them, and checks that the four
-final DEFs equal those that runs 21 and 22 signed off (``make def-check``,
-against runs/21_final_def.sha256 and runs/22_final_def.sha256). It builds
-the 1.6 GHz grade and release 1.4 and checks their final DEFs against runs
-27 and 33 (``make grade-def-check`` and ``make lp-def-check``). Last it signs
-off release 3.0 (``make signoff-3.0``): it builds the derivative and its
-views, runs the whole sign-off command on signoff/dml_doa_4l.toml, the power
-report from that run (``make 4l-power-report``), the own checks on its
-layout (``make 4l-checks``), the floorplan and scan check on its placed DEF,
-its pins check, its equivalence check and the memory clock gate bench with
-its broken gates on its wrappers. Every step runs even when one before it
-failed, and the target fails at the end if any of them failed or the
-sign-off run did not pass. The own checks of the earlier releases' layouts
-ran when each was signed off; a DEF that equals a signed-off one byte for
-byte stands for them. ``make signoff-1.4`` signs off release 1.4 with the
-checks that ``make signoff`` ran for it in run 33, ``make signoff-2.0`` the
-grade with its own checks, its placed check, its pins check, its equivalence
-check and the DEF check, ``make signoff-1.3`` runs the whole sign-off
-command on release 1.3 with its own checks, and
-``make views`` writes the hand-off views of release 1.3 from the ECO 2
-database into build/eco2/views/ (the GDS is build/eco2/pnr/final.gds): the
-LEF abstract, the Liberty models at SS and at FF, each written in a session
-of its own with that corner alone and compared with flat timing at ports of
+``make signoff`` runs outside CI. It signs off the four releases in turn
+(``make signoff-1.3.1``, ``make signoff-1.4.1``, ``make signoff-2.0.1`` and
+``make signoff-3.0.1``) and then runs their DEF checks (``make
+def-checks``). Each release's target builds its layout and its views, runs
+the whole sign-off command on its configuration (signoff/dml_doa_131.toml,
+dml_doa_lp.toml, dml_doa_1g6.toml and dml_doa_4l.toml), the own checks on
+its final layout (scan shift, four-state, floorplan and scan, Vt, clock
+report, route check, hold report and spare check), the floorplan and scan
+check on its placed DEF, its pins check and its equivalence check. Release
+1.3.1 adds its power report, the LANES elaboration check and the bench on
+release 1.3's RTL, where the register-read run alone must fail (``make
+131-bench-release``); release 1.4.1 the memory clock gate bench with its
+broken gates; release 3.0.1 its power report and that bench on its
+wrappers. Releases 1.4.1 and 2.0.1 first build release 1.3.1's layout,
+whose pins, pin order and outline their [frozen] sections hold. Every step
+runs even when one before it failed, and the target fails at the end if any
+of them failed or the sign-off run did not pass.
+
+``make views`` writes the hand-off views of release 1.3.1 into
+build/131/views/ (the GDS is build/131/eco_timing/pnr/final.gds): the LEF
+abstract, the Liberty models at SS and at FF, each written in a session of
+its own with that corner alone and compared with flat timing at ports of
 each interface, the final netlist, the SPEF of each corner, the SDC of each
 mode, the worst slack at each interface and the register-file report.
-``make spare-views``, ``make eco-views`` and ``make layout-views`` write the
-same views of releases 1.2, 1.1 and 1.0 into build/spare/views/,
-build/eco/views/ and build/views/. ``make picture`` draws the layout of
-release 1.0, ``make spare-picture`` that of release 1.2 with its spare
-clusters, and ``make eco2-picture`` that of release 1.3. The tools behind
+``make views-lp``, ``make views-1g6`` and ``make views-4l`` write the same
+views of the other releases into build/lp/views/, build/1g6/views/ and
+build/4l/views/, and ``make 131-picture``, ``make lp-picture``, ``make
+grade-picture`` and ``make 4l-picture`` draw their layouts. The tools behind
 each step are listed in the tools document (Tools, section Versions and
 steps).
 
@@ -247,41 +232,71 @@ signoff/dml_doa_eco2.toml. The whole sign-off run plants each in a copy of
 the project, remakes the patched sources there (``make eco2-source``) and
 requires the bench to fail; ``--only faults`` runs that alone.
 
+Release 1.3.1 and the register-read mend
+----------------------------------------
+
+The mend of a register read met by a clk reset is eco/reset_read_rtl.patch,
+after ECO 2's patch, and its bench run is eco/reset_read_tests.patch, after
+ECO 2's test patch. The run (``+test=refusal,reset_read``, after the
+refusal run in the same simulation, since the sign-off command allows a
+bench twelve runs) reads ID with a clk reset of 400 cycles whose rst_n falls
+at each clk period from 0 to 95 after reg_req rises, past reg_ack, and
+passes a read only if it returns ID with REFUSED unchanged, or zero with
+REFUSED one higher. Every release from 1.3.1 on carries both patches.
+
+signoff/dml_doa_131.toml signs off release 1.3.1. It includes the limits of
+the 1.44 GHz part, the shared macros, crossings and exceptions
+(signoff/dml_doa.common.toml) and the 1.44 GHz modes. The design description
+is the patched copy that ``make 131-source`` writes to build/131/source/, and
+its [[fault]] entries are the six deliberate faults of ECO 2 and three of
+the mend (tests/faults/reset_read_*.patch: the clk side's flag never set,
+the flag left unread by the refusal, the read data cleared by the reset
+again), each of which the bench must catch. ``make 131-bench-release`` runs
+the bench on release 1.3's RTL with the new run, where that run alone must
+fail.
+
+``make 131`` builds the release in build/131 with the 1.44 GHz flow's
+targets, settings and pins (flow/131.mk), adds the spare cells and runs the
+ECO of threshold swaps. ``make views-131`` writes its views, ``make
+131-checks`` runs the own checks below on its final layout, ``make
+131-placed-check`` the floorplan and scan check on its placed DEF, ``make
+131-pins-check`` compares its pins with flow/pin_places.tcl, ``make
+131-equiv`` proves its final netlist equal to its RTL, and ``make
+131-power-report`` groups the sign-off's power.
+
 The 1.6 GHz grade
 -----------------
 
-signoff/dml_doa_1g6.toml signs off the grade. It includes the grade's
-locked limits and the macros, crossings and exceptions that it shares with
-releases 1.0 to 1.3 (signoff/dml_doa.common.toml), and gives its own modes
-(constraints/func_1g6.sdc and shift_1g6.sdc, the 1.44 GHz constraints at a
-clk_period of 625 ps). The design description is release 1.3's with the main
-clock at 0.625 ns (build/1g6/source/design.json, written by ``make
-grade-source``), so the unchanged bench runs at that period. A [frozen]
-table on release 1.3's final DEF keeps ports, pins, pin order and outline,
-so the sign-off run proves the drop-in; the six deliberate faults of ECO 2
+signoff/dml_doa_1g6.toml signs off the grade, release 2.0.1. It includes
+the grade's locked limits and the shared macros, crossings and exceptions,
+and gives its own modes (constraints/func_1g6.sdc and shift_1g6.sdc, the
+1.44 GHz constraints at a clk_period of 625 ps). The design description is
+release 1.3.1's with the main clock at 0.625 ns (build/1g6/source/design.json,
+written by ``make grade-source``), so the same bench runs at that period. A
+[frozen] table on release 1.3.1's final DEF keeps ports, pins, pin order and
+outline, so the sign-off run proves the drop-in; the nine deliberate faults
 are its [[fault]] entries too, planted in the grade's sources.
 
 ``make grade`` builds the grade in build/1g6 with the 1.44 GHz flow's
-targets and its own settings (flow/grade.mk), ``make views-1g6`` writes its
+targets and its own settings (flow/grade.mk), adds the spare cells and runs
+the ECO of threshold swaps at its period, ``make views-1g6`` writes its
 views, ``make grade-checks`` runs the own checks below on its final layout
-(the same list as release 1.2's, spare check included), ``make
-grade-pins-check`` compares its pins with flow/pin_places.tcl, and ``make
-grade-equiv`` proves its final netlist equal to its RTL. ``make gap-1.3``
-times release 1.3 at 625 ps and sorts the failing endpoints by stage.
+(spare check included), ``make grade-pins-check`` compares its pins with
+flow/pin_places.tcl, and ``make grade-equiv`` proves its final netlist equal
+to its RTL.
 
 The low-power revision
 ----------------------
 
-signoff/dml_doa_lp.toml signs off release 1.4. It includes the revision's
+signoff/dml_doa_lp.toml signs off release 1.4.1. It includes the revision's
 locked limits (those of the 1.44 GHz part with the goal of at most 125 mW),
 the shared macros, crossings and exceptions, and the 1.44 GHz modes
 (signoff/dml_doa.modes.toml). The design description is the patched copy
-that ``make lp-source`` writes to build/lp/source/ (release 1.3's sources
-with eco/low_power_rtl.patch), so the unchanged bench runs on the revision's
-RTL and its workload gives the power. A [frozen] table on release 1.3's
-final DEF keeps ports, pins, pin order and outline, and the six deliberate
-faults of ECO 2 are its [[fault]] entries, planted in the revision's
-sources.
+that ``make lp-source`` writes to build/lp/source/ (release 1.3.1's sources
+with eco/low_power_rtl.patch), so the same bench runs on the revision's RTL
+and its workload gives the power. A [frozen] table on release 1.3.1's final
+DEF keeps ports, pins, pin order and outline, and the nine deliberate faults
+are its [[fault]] entries, planted in the revision's sources.
 
 ``make lp`` builds the revision in build/lp with the 1.44 GHz flow's targets
 and its own settings (flow/lp.mk), adds the spare cells and runs the ECO of
@@ -300,15 +315,15 @@ macro-gate-mutant`` the same bench on two broken gates, which must fail.
 The 4-lane derivative
 ---------------------
 
-signoff/dml_doa_4l.toml signs off release 3.0. It includes the derivative's
+signoff/dml_doa_4l.toml signs off release 3.0.1. It includes the derivative's
 locked limits (those of the low-power part at LANES = 4, with the throughput
 of 4 lanes and the goal of at most 125 mW), the shared macros, crossings and
 exceptions and the 1.44 GHz modes. The design description is the patched
-copy that ``make 4l-source`` writes to build/4l/source/ (release 1.4's
-sources with eco/four_lanes_rtl.patch), so the unchanged bench runs at 4
-lanes, which it reads from BLOCK_ID. It has no [frozen] table, since the
-derivative has an outline of its own, and holds that outline as a goal on
-the die area; the six deliberate faults of ECO 2 are its [[fault]] entries.
+copy that ``make 4l-source`` writes to build/4l/source/ (release 1.4.1's
+sources with eco/four_lanes_rtl.patch), so the same bench runs at 4 lanes,
+which it reads from BLOCK_ID. It has no [frozen] table, since the derivative
+has an outline of its own, which its limits hold as a goal on the die area;
+the nine deliberate faults are its [[fault]] entries.
 
 ``make 4l`` builds the derivative in build/4l with the 1.44 GHz flow's
 targets and its own settings (flow/4l.mk), adds the spare cells and runs the

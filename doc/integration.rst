@@ -10,52 +10,54 @@ at 1.44 GHz on clk, with a 100 MHz register port on reg_clk that is
 asynchronous to it. The radar processor carries four copies, and each copy is
 integrated as described here.
 
-This is release 1.2: release 1.1 with spare cells for later metal-only
-fixes (see Release 1.2). Release 1.1 is release 1.0 (tag v1.0) with ECO 1,
-which makes the four 16-bit error counters stop at 0xFFFF (see Registers).
-ECO 1 added 48 cells to the routed release 1.0 layout and the spares 1,237
-more to that of release 1.1, and neither moved a cell, so the outline, pins,
-power grid, clock tree and every figure of the ports are those of release
-1.0 or within a fraction of a picosecond of them. Unless a figure names
-another run, it is that of run 18, ``make signoff`` on a clean checkout of
-the release 1.0 commit, whose layout is that of run 16 (runs/README.rst). The
-sections Release 1.1 and Release 1.2 give the figures that ECO 1 and the
-spares moved, from runs 20 and 21. Timing through the memories rests on
-typical-only views and is an estimate.
+The signed-off releases are 1.3 (the 1.44 GHz part), 1.4 (its low-power
+revision), 2.0 (the 1.6 GHz grade) and 3.0 (the 4-lane derivative). Releases
+1.3.1, 1.4.1, 2.0.1 and 3.0.1 are new layouts of them with the mend of a
+register read met by a clk reset, in the same outlines and pins, and are not
+signed off yet (see Releases 1.3.1, 1.4.1, 2.0.1 and 3.0.1). The sections
+below from Outline to Hand-off views describe the 1.44 GHz part. Unless a
+figure names another run, it is that of run 18, the sign-off of release 1.0,
+whose outline, pins, grid and clock tree plan every 8-lane release keeps;
+the release sections give the figures that each release moved. Timing
+through the memories rests on typical-only views and is an estimate.
 
 Releases
 --------
 
-Each release has its make include, its build folder, its sign-off
-configuration and a make target that signs it off; runs/README.rst lists the
-runs, and the sections below from Release 1.1 on say what each one changes
-for the integrator.
+Each release has its make include, its build folder and its sign-off
+configuration; runs/README.rst lists the runs, and the sections below from
+Release 1.1 on say what each one changes for the integrator.
 
 * Release 1.0 (commit 8875846, run 18) is the first 1.44 GHz part at 8 lanes.
-  ``make signoff-1.0`` signs it off (signoff/dml_doa.toml).
 * Release 1.1 (796ef22, run 20) is release 1.0 with ECO 1, which makes the
   four 16-bit error counters stop at 0xFFFF until a write clears them. ECO 1
   is a patch in eco/ and a script on the routed release 1.0 database that
-  adds 48 cells (runs/19_eco1.rst); ``make signoff-1.1``.
+  adds 48 cells (runs/19_eco1.rst).
 * Release 1.2 (35d65b9, run 21) is release 1.1 with 1,237 spare cells in 89
-  clusters in its base layers (runs/21_spares.rst); ``make signoff-1.2``.
+  clusters in its base layers (runs/21_spares.rst).
 * Release 1.3 (2794200, run 22) is release 1.2 with ECO 2, made in wires and
   vias alone on 16 spare cells: a steering load that ends in a framing fault
   clears CTRL.RUN and sets STATUS.GRID_FAULT (Interface of dml_doa, Grid
-  faults; runs/22_eco2.rst). Two of run 22's own checks failed on the flow,
-  not on the layout, and were fixed in commit 4911103; run 27 rebuilt release
-  1.3 byte for byte and passed them. ``make signoff-1.3``.
+  faults; runs/22_eco2.rst).
 * Release 2.0 (df0daae, run 27) is the 1.6 GHz grade of release 1.3, in the
-  same outline and pins (flow/grade.mk); ``make signoff-2.0``.
+  same outline and pins (flow/grade.mk).
 * Release 1.4 (622a0f8, run 33) is the low-power revision of release 1.3 at
   1.44 GHz, each memory clocked through a gate in its wrapper, in the same
-  outline and pins (flow/lp.mk); ``make signoff-1.4``.
-* Release 3.0 is the 4-lane derivative of release 1.4, in an outline of its
-  own (flow/4l.mk); ``make signoff-3.0``.
+  outline and pins (flow/lp.mk).
+* Release 3.0 (3346e15, run 38) is the 4-lane derivative of release 1.4, in
+  an outline of its own (flow/4l.mk).
+* Releases 1.3.1, 1.4.1, 2.0.1 and 3.0.1 are releases 1.3, 1.4, 2.0 and 3.0
+  with the mend of a register read met by a clk reset, each laid out anew
+  with its release's settings, outline and pins (flow/131.mk for release
+  1.3.1; runs 39 to 43). None is signed off yet. ``make signoff-1.3.1``,
+  ``make signoff-1.4.1``, ``make signoff-2.0.1`` and ``make signoff-3.0.1``
+  sign off one each, and ``make signoff`` all four, after which it compares
+  their final DEFs with those recorded in runs 40 to 43.
 
-``make signoff`` rebuilds releases 1.0 to 1.4 and the grade and compares
-their final DEFs with those that runs 21, 22, 27 and 33 signed off, then
-signs off release 3.0.
+Releases 1.0 to 1.3, 1.4, 2.0 and 3.0 carry the defect that the mend
+removes. Their sign-off targets are those of commit 1a007f1, where ``make
+signoff`` rebuilt each of them to its signed-off DEF and ``make views`` wrote
+release 1.3's views.
 
 Outline
 -------
@@ -286,6 +288,9 @@ port knows when the clk domain is in reset.
        reset values.
        Accesses to clk-domain registers are refused at once (writes
        discarded, reads zero, counted in REFUSED), even with clk stopped.
+       An access already under way is completed with its value or refused
+       and counted (from release 1.3.1; see Releases 1.3.1, 1.4.1, 2.0.1
+       and 3.0.1).
    * - rst_n rises
      - det_tready and steer_tready rise within four clk cycles, and a beat
        offered in the first cycle that they are high is accepted. res_tvalid
@@ -368,13 +373,13 @@ differences of two readings stay valid.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.3 and its register-file report
-from the final database of the ECO 2 layout, with one corner loaded in each
-session, into build/eco2/views/; the GDS is build/eco2/pnr/final.gds.
-``make spare-views``, ``make eco-views`` and ``make layout-views`` write the
-same views of releases 1.2, 1.1 and 1.0 into build/spare/views/,
-build/eco/views/ and build/views/, with their GDS in build/spare/pnr/,
-build/eco/pnr/ and build/pnr/.
+At the current commit, ``make views`` writes the views of release 1.3.1 and
+its register-file report from its final database, with one corner loaded in
+each session, into build/131/views/; the GDS is
+build/131/eco_timing/pnr/final.gds. ``make views-lp``, ``make views-1g6`` and
+``make views-4l`` write the same views of releases 1.4.1, 2.0.1 and 3.0.1 into
+build/lp/views/, build/1g6/views/ and build/4l/views/, with their GDS in the
+eco_timing/pnr/ folder of each.
 
 .. list-table::
    :header-rows: 1
@@ -385,13 +390,13 @@ build/eco/pnr/ and build/pnr/.
      - made
      - checked
    * - GDS
-     - build/eco2/pnr/final.gds
+     - build/131/eco_timing/pnr/final.gds
      - The routed DEF is streamed out and the kit's cell layouts are merged
        in (scripts/merge_gds.py).
      - The sign-off run finds every wire, via and pin of the database in it,
        runs DRC and traces LVS.
    * - LEF abstract
-     - build/eco2/views/dml_doa.lef
+     - build/131/views/dml_doa.lef
      - Every occupied layer is closed over the L, and the notch is left
        open.
      - Its pins are checked against the block's ports, and
@@ -399,29 +404,29 @@ build/eco/pnr/ and build/pnr/.
        shape for every pin, VDD and VSS, that M1 to M9 cover the L, and that
        no obstruction or pin lies in the notch.
    * - Liberty, SS and FF
-     - build/eco2/views/dml_doa_slow.lib, build/eco2/views/dml_doa_fast.lib
+     - build/131/views/dml_doa_slow.lib, build/131/views/dml_doa_fast.lib
      - A timing model of each corner alone, with its own SPEF and the tree
        built, from the func SDC without set_driving_cell.
      - Compared with flat timing at a few ports of each interface in
-       build/eco2/views/liberty_check.rst.
+       build/131/views/liberty_check.rst.
    * - netlist
-     - build/eco2/views/dml_doa.v, build/eco2/views/dml_doa_pg.v
+     - build/131/views/dml_doa.v, build/131/views/dml_doa_pg.v
      - Written from the final database, without and with supply pins.
      - The final netlist is proved equal to the RTL and passes the scan
        shift simulation.
    * - SPEF, SS and FF
-     - build/eco2/views/dml_doa_slow.spef, build/eco2/views/dml_doa_fast.spef
+     - build/131/views/dml_doa_slow.spef, build/131/views/dml_doa_fast.spef
      - Extracted from the routed layout with the kit's extraction rules.
      - The flow's routed timing, the clock report and the register-file
        report read them.
    * - SDC, func and shift
-     - build/eco2/views/dml_doa_func.sdc, build/eco2/views/dml_doa_shift.sdc
+     - build/131/views/dml_doa_func.sdc, build/131/views/dml_doa_shift.sdc
      - The constraints of each mode as they apply to the final layout,
        written with the slow corner's parasitics and the tree built.
      - Each must define clk and reg_clk at its mode's periods. The sign-off
        run times the committed constraints of both modes.
    * - register-file report
-     - build/eco2/views/regfile/regfile_slack.rst
+     - build/131/views/regfile/regfile_slack.rst
      - Worst setup and hold slack through each register-file port at SS and
        FF, with start and end points.
      - The report fails on a missing port or a line it cannot read.
@@ -881,8 +886,53 @@ scan_in[7:0]                   8     south M5    x 236.75 to 238.96
   file names and kinds as release 1.4's. The register-file report there also
   times the coefficient loop's wire stages.
 
-Release 1.3 stays the 1.44 GHz part; ``make views`` still writes its views
-into build/eco2/views/, and ``make def-check`` rebuilds its DEF byte for byte.
+Releases 1.3.1, 1.4.1, 2.0.1 and 3.0.1
+--------------------------------------
+
+These releases mend one behaviour of the register port. In the releases
+before them, a read of a clk-domain register that met a clk reset could
+return zero with reg_ack and no count in REFUSED, whatever the reset's
+length, or a value torn between zero and the register's, because the clk
+side acknowledged every request during its reset and the reset cleared the
+read data before reg_clk captured it. Now an access that reaches the clk
+domain while its reset acts is refused and counted, and the read data of an
+access that was performed stays still until reg_clk has captured it
+(Interface of dml_doa, section Resets). A read now returns either the
+register's value, or zero with REFUSED one higher.
+
+Each release is its predecessor's RTL with the mend, laid out anew with its
+predecessor's outline, pins, power grid, clocks, modes and port budgets, so
+ports, pin places (flow/pin_places.tcl at 8 lanes, flow/pin_places_4l.tcl at
+4) and the abstract's shape are unchanged. The netlists are new, so instance
+names, hold buffers, scan chain orders and spare clusters are each release's
+own: an ECO takes its spares from the release's build folder
+(build/131/spare/plan.txt, build/lp/spare/plan.txt, build/1g6/spare/plan.txt
+and build/4l/spare/plan.txt). Test patterns must be generated again. The
+flow changed in ways that show in the layouts: each scan-out buffer stands
+at its pin, the 8-lane releases start no cell on a memory, release 1.3.1
+places at a density of 0.56 with no copies of clock buffers (as release
+1.4.1), and the grade holds its reset pins' buffers and ends with the ECO of
+threshold swaps (runs/39_mend_layouts.rst).
+
+None of the four is signed off yet (runs/40_mend_signoff.rst): release
+1.3.1's sign-off run failed on the port buffers of 18 reg\_ inputs, which
+its placement repair removed, and the other three runs did not finish.
+Until they are, releases 1.3, 1.4, 2.0 and 3.0 stay the signed-off parts,
+with the defect. Figures of the four from their runs so far:
+
+================================ ========== ========== ========== ==========
+figure                           1.3.1      1.4.1      2.0.1      3.0.1
+================================ ========== ========== ========== ==========
+route check, setup at SS         +13.4 ps   not run    passed     +8.4 ps
+route check, hold at FF          +8.2 ps    not run    passed     +4.8 ps
+tile density at placement        47.8 to    48.5 to    48.8 to    met
+                                 49.0%      49.5%      49.9%
+SLVT share                       12.4%      not run    26.7%      8.2%
+hold buffers                     3,299      not run    2,857      not read
+================================ ========== ========== ========== ==========
+
+Release 1.3.1's sign-off run gave setup +18.1 ps at SS, hold +7.8 ps at FF,
+165.8 mW on the workload and a static drop of 2.06%.
 
 Estimates and what was not run
 ------------------------------

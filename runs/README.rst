@@ -40,17 +40,22 @@ run commit or state                         stage reached WNS   TNS hold overflo
 25  grade, release 1.3's pins               GDS, sign-off +8.9  0   +4.8 4        0         63,867
 26  grade, Vt recovery, density 0.56        GDS           +4.2  0   +4.2 5        0         63,867
 27  df0daae, release 2.0, make signoff      GDS, sign-off +8.9  0   +2.9 5        0         63,867
-28  release 1.4, first layout              GDS, sign-off +19.4 0   +8.4 0        0         63,867
+28  release 1.4, first layout               GDS, sign-off +19.4 0   +8.4 0        0         63,867
 29  7cab538, no copies in the tree builder  GDS           +10.1 0   +7.7 0        0         63,867
 30  d3f4a6d, placement density 0.56         GDS           +11.7 0   +6.3 0        0         63,867
 31  d3f4a6d, clean checkout, make signoff   GDS, sign-off +14.6 0   +4.1 0        0         63,867
 32  622a0f8, port buffers kept, ECO         GDS, ECO      +5.2  0   +6.5 0        0         63,867
 33  622a0f8, release 1.4, make signoff      GDS, sign-off +8.6  0   +6.5 0        0         63,867
-34  release 3.0, first layout              GDS, sign-off +11.6 0   +8.3 0        0         57,485
-35  as 34, pins committed                  GDS           +11.6 0   +8.3 0        0         57,485
-36  chain ends, tile density (3 trials)    placement     +15.3 0   -    not run  not run   57,485
-37  12b7bca, placement density 0.50        GDS, sign-off +19.4 0   +5.2 0        0         57,485
-38  3346e15, release 3.0, make signoff     GDS, sign-off +19.4 0   +5.2 0        0         57,485
+34  release 3.0, first layout               GDS, sign-off +11.6 0   +8.3 0        0         57,485
+35  as 34, pins committed                   GDS           +11.6 0   +8.3 0        0         57,485
+36  chain ends, tile density (3 trials)     placement     +15.3 0   -    not run  not run   57,485
+37  12b7bca, placement density 0.50         GDS, sign-off +19.4 0   +5.2 0        0         57,485
+38  3346e15, release 3.0, make signoff      GDS, sign-off +19.4 0   +5.2 0        0         57,485
+39  mend, first layouts, four releases      GDS, timing   -     -   -    0        0         both
+40  36fd9eb, release 1.3.1, make signoff    GDS, sign-off +18.1 0   +7.8 0        0         63,867
+41  36fd9eb, release 1.4.1, make signoff    GDS, killed   -     -   -    0        0         63,867
+42  36fd9eb, release 2.0.1, own checks      GDS           -     -   -    0        0         63,867
+43  ab0f274, release 3.0.1, make signoff    GDS, killed   -     -   -    0        0         57,485
 === ======================================= ============= ===== === ==== ======== ========= ======
 
 Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
@@ -121,6 +126,18 @@ signed off release 3.0. The records are ``34_4l_first.rst``,
 ``35_4l_pins.rst``, ``36_4l_tiles.rst``, ``37_4l_density.rst`` and
 ``38_signoff_4l.rst``.
 
+Run 39 laid out releases 1.3.1, 1.4.1, 2.0.1 and 3.0.1 (the four releases
+with the register-read mend) in the working folder and timed them with the
+sign-off command's timing checks alone (``39_mend_layouts.rst``); its area
+column stands for both outlines. Runs 40 to 43 built them on clean clones;
+run 40's sign-off run failed on one item, and runs 41 and 43's were killed
+for memory, so their WNS and hold are left out (``40_mend_signoff.rst``,
+excerpt ``40_signoff_131.json``). ``40_final_def.sha256`` to
+``43_final_def.sha256`` hold their final DEFs, which CI rebuilds. The
+pictures ``doc/dml_doa_131.png``, ``doc/dml_doa_lp.png``,
+``doc/dml_doa_1g6.png`` and ``doc/dml_doa_4l.png`` are those of runs 40 to 43
+(``make 131-picture`` and the like).
+
 Runs 28 to 32 lay out release 1.4, the low-power revision, in the working
 folder; their WNS and hold are the flow's extracted timing but for runs 28
 and 31, whose sign-off runs give them, and run 32's, which are the ECO's.
@@ -131,9 +148,9 @@ runs 21, 22 and 27, and run 33 did so again before it signed off release 1.4.
 The layout picture ``doc/dml_doa.png`` is that of release 1.3 (run 22,
 ``make eco2-picture``), ``doc/spares.png`` marks the spare clusters of
 release 1.2, ``doc/dml_doa_1g6.png`` is the 1.6 GHz grade's (run 27,
-``make grade-picture``), ``doc/dml_doa_lp.png`` release 1.4's (run 33,
-``make lp-picture``) and ``doc/dml_doa_4l.png`` release 3.0's (run 38,
-``make 4l-picture``).
+``make grade-picture``) until run 42, after which ``doc/dml_doa_1g6.png``,
+``doc/dml_doa_lp.png`` and ``doc/dml_doa_4l.png`` show releases 2.0.1, 1.4.1
+and 3.0.1.
 
 ``signoff.csv`` holds the figures of run 20's sign-off runs of releases 1.0
 and 1.1, run 21's of release 1.2, run 22's of release 1.3 and run 27's of
@@ -153,3 +170,4 @@ sign-off runs' report.json (verdict, figures, each check's status and its failin
 written by ``scripts/signoff_excerpt.py``, and ``22_bench_release.json`` is
 the excerpt of the release 1.3 bench on the release 1.2 RTL, which fails as
 it must.
+
