@@ -31,8 +31,10 @@ R131_THREADS ?= 6
 # What differs from release 1.3's settings: placement aims at a density of 0.56 and no cell
 # starts on a memory, since at 0.52 the placer took lane 0 out of tile 0 (532 of its 1,197
 # registers stayed, run 39), and the tree builder makes no copies of clock buffers, which hung
-# 245 port registers from other branches (run 39), as in release 1.4.1.
-R131_SETTINGS ?= PLACE_DENSITY=0.56 START_OFF_MACROS=1 CLOCK_GATE_COPIES=0
+# 245 port registers from other branches (run 39), as in release 1.4.1. The port buffers are
+# held through the repairs, as in releases 1.4.1 and 3.0.1, since the placement repair took
+# those of 18 reg_addr inputs away and left the ports on logic (run 40).
+R131_SETTINGS ?= PLACE_DENSITY=0.56 START_OFF_MACROS=1 CLOCK_GATE_COPIES=0 KEEP_PORT_BUFFERS=1
 
 R131_MAKE = $(MAKE) --no-print-directory BUILD=$(R131) R131=$(R131) THREADS=$(R131_THREADS) RESULTS=$(R131_RESULTS) \
     REPORTS=$(R131_RESULTS)/reports STAMPS=$(R131)/flow/stamps NETLIST=$(R131)/syn/dml_doa.v \
