@@ -71,7 +71,7 @@ change a layout (run 29). The steps are these.
     131-def-check``).
 
 A DEF check compares a release's final DEF with the checksum that its run
-recorded (runs/40_final_def.sha256 to runs/43_final_def.sha256). A DEF that
+recorded (runs/45_final_def.sha256 for release 1.3.1, runs/41_final_def.sha256 to runs/43_final_def.sha256 for the others). A DEF that
 equals a recorded one byte for byte has the same cells, connections and
 wires, so it has the netlist, routing and timing that the run's checks saw;
 CI builds the four releases at other thread counts than those runs. None of

@@ -158,4 +158,4 @@ ci-131: 131-source
 
 .PHONY: 131-def-check
 131-def-check: 131
-	sha256sum --strict -c runs/40_final_def.sha256
+	sha256sum --strict -c runs/45_final_def.sha256
