@@ -115,7 +115,7 @@ views-4l: 4l-views
 .PHONY: 4l-power-report 4l-placed-check
 4l-power-report:
 	$(MAKE) power-report POWER_RUN=dml_doa_4l POWER_NETLIST=$(L4_ECO_RESULTS)/final.v \
-	    POWER_TITLE="Power of release 3.0 on the bench workload"
+	    POWER_TITLE="Power of release 3.0.1 on the bench workload"
 
 # Its tiles meet the density target, so nothing of the floorplan check is pending for it.
 4l-placed-check: 4l-source

@@ -123,7 +123,7 @@ lp-pins-check: lp
 .PHONY: lp-power-report
 lp-power-report:
 	$(MAKE) power-report POWER_RUN=dml_doa_lp POWER_NETLIST=$(LP_ECO_RESULTS)/final.v \
-	    POWER_TITLE="Power of release 1.4 on the bench workload"
+	    POWER_TITLE="Power of release 1.4.1 on the bench workload"
 
 # The revision's placed layout against the floorplan and scan targets
 .PHONY: lp-placed-check
