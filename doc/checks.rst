@@ -70,12 +70,14 @@ change a layout (run 29). The steps are these.
     final DEF against the checksum of the signed-off one (``make
     131-def-check``).
 
-A DEF check compares a release's final DEF with the checksum that its run
-recorded (runs/45_final_def.sha256 for release 1.3.1, runs/41_final_def.sha256 to runs/43_final_def.sha256 for the others). A DEF that
-equals a recorded one byte for byte has the same cells, connections and
-wires, so it has the netlist, routing and timing that the run's checks saw;
-CI builds the four releases at other thread counts than those runs. None of
-the four has passed its sign-off run yet (runs/40_mend_signoff.rst).
+A DEF check compares a release's final DEF with the checksum of the DEF
+that its sign-off run judged (runs/45_final_def.sha256 for release 1.3.1,
+runs/41_final_def.sha256 for 1.4.1, runs/42_final_def.sha256 for 2.0.1 and
+runs/43_final_def.sha256 for 3.0.1, whose DEFs runs 46, 47 and 44 signed
+off; runs/44_mend_signoff.rst). A DEF that equals a recorded one byte for
+byte has the same cells, connections and wires, so it has the netlist,
+routing and timing that the run's checks saw; CI builds the four releases
+at other thread counts than those runs.
 
 Releases 1.0 to 1.3 (release 1.0's flow on rtl/, ECO 1, the spare stage and
 ECO 2's metal change) are no longer built by CI or ``make signoff``. Their
@@ -159,7 +161,11 @@ broken gates; release 3.0.1 its power report and that bench on its
 wrappers. Releases 1.4.1 and 2.0.1 first build release 1.3.1's layout,
 whose pins, pin order and outline their [frozen] sections hold. Every step
 runs even when one before it failed, and the target fails at the end if any
-of them failed or the sign-off run did not pass.
+of them failed or the sign-off run did not pass. A whole sign-off run needs
+up to about 45 GB in its faults check, which compiles nine fault benches at
+once beside the run's own 8 to 12 GB, so on the 47 GB machine the releases
+are signed off one at a time, as ``make signoff`` does, or with swap
+(runs/44_mend_signoff.rst).
 
 ``make views`` writes the hand-off views of release 1.3.1 into
 build/131/views/ (the GDS is build/131/eco_timing/pnr/final.gds): the LEF

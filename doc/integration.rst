@@ -10,11 +10,12 @@ at 1.44 GHz on clk, with a 100 MHz register port on reg_clk that is
 asynchronous to it. The radar processor carries four copies, and each copy is
 integrated as described here.
 
-The signed-off releases are 1.3 (the 1.44 GHz part), 1.4 (its low-power
-revision), 2.0 (the 1.6 GHz grade) and 3.0 (the 4-lane derivative). Releases
-1.3.1, 1.4.1, 2.0.1 and 3.0.1 are new layouts of them with the mend of a
-register read met by a clk reset, in the same outlines and pins, and are not
-signed off yet (see Releases 1.3.1, 1.4.1, 2.0.1 and 3.0.1). The sections
+The releases to integrate are 1.3.1 (the 1.44 GHz part), 1.4.1 (its
+low-power revision), 2.0.1 (the 1.6 GHz grade) and 3.0.1 (the 4-lane
+derivative), all signed off. They are new layouts of releases 1.3, 1.4, 2.0
+and 3.0 with the mend of a register read met by a clk reset, in the same
+outlines and pins (see Releases 1.3.1, 1.4.1, 2.0.1 and 3.0.1); the older
+releases carry that defect. The sections
 below from Outline to Hand-off views describe the 1.44 GHz part. Unless a
 figure names another run, it is that of run 18, the sign-off of release 1.0,
 whose outline, pins, grid and clock tree plan every 8-lane release keeps;
@@ -49,10 +50,12 @@ Release 1.1 on say what each one changes for the integrator.
 * Releases 1.3.1, 1.4.1, 2.0.1 and 3.0.1 are releases 1.3, 1.4, 2.0 and 3.0
   with the mend of a register read met by a clk reset, each laid out anew
   with its release's settings, outline and pins (flow/131.mk for release
-  1.3.1; runs 39 to 43). None is signed off yet. ``make signoff-1.3.1``,
-  ``make signoff-1.4.1``, ``make signoff-2.0.1`` and ``make signoff-3.0.1``
-  sign off one each, and ``make signoff`` all four, after which it compares
-  their final DEFs with those recorded in runs 40 to 43.
+  1.3.1). Release 1.3.1 (commit 468d4b5) is signed off in run 45, 1.4.1
+  and 2.0.1 (d22fd62) in runs 46 and 47, and 3.0.1 (8faa486) in run 44
+  (runs/44_mend_signoff.rst). ``make signoff-1.3.1``, ``make
+  signoff-1.4.1``, ``make signoff-2.0.1`` and ``make signoff-3.0.1`` sign
+  off one each, and ``make signoff`` all four, after which it compares their
+  final DEFs with the signed-off ones.
 
 Releases 1.0 to 1.3, 1.4, 2.0 and 3.0 carry the defect that the mend
 removes. Their sign-off targets are those of commit 1a007f1, where ``make
@@ -910,29 +913,34 @@ own: an ECO takes its spares from the release's build folder
 and build/4l/spare/plan.txt). Test patterns must be generated again. The
 flow changed in ways that show in the layouts: each scan-out buffer stands
 at its pin, the 8-lane releases start no cell on a memory, release 1.3.1
-places at a density of 0.56 with no copies of clock buffers (as release
-1.4.1), and the grade holds its reset pins' buffers and ends with the ECO of
+places at a density of 0.56 with no copies of clock buffers and holds its
+port buffers through the repairs (as release 1.4.1), and the grade holds its reset pins' buffers and ends with the ECO of
 threshold swaps (runs/39_mend_layouts.rst).
 
-None of the four is signed off yet (runs/40_mend_signoff.rst): release
-1.3.1's sign-off run failed on the port buffers of 18 reg\_ inputs, which
-its placement repair removed, and the other three runs did not finish.
-Until they are, releases 1.3, 1.4, 2.0 and 3.0 stay the signed-off parts,
-with the defect. Figures of the four from their runs so far:
+The four are signed off (runs/44_mend_signoff.rst). Figures of their
+sign-off runs and own checks:
 
 ================================ ========== ========== ========== ==========
 figure                           1.3.1      1.4.1      2.0.1      3.0.1
 ================================ ========== ========== ========== ==========
-route check, setup at SS         +13.4 ps   not run    passed     +8.4 ps
-route check, hold at FF          +8.2 ps    not run    passed     +4.8 ps
-tile density at placement        47.8 to    48.5 to    48.8 to    met
-                                 49.0%      49.5%      49.9%
-SLVT share                       12.4%      not run    26.7%      8.2%
-hold buffers                     3,299      not run    2,857      not read
+run, commit                      45,        46,        47,        44,
+                                 468d4b5    d22fd62    d22fd62    8faa486
+setup at SS (sign-off)           +15.3 ps   +17.4 ps   +5.7 ps    +15.1 ps
+hold at FF, both modes           +0.4 ps    +3.6 ps    +3.2 ps    +4.3 ps
+power on the workload            166.4 mW   114.31 mW  185.85 mW  86.55 mW
+static drop, VDD                 2.07%      1.23%      2.29%      1.47%
+port skew at SS                  12.1 ps    14.3 ps    13.3 ps    13.2 ps
+cells placed                     95,384     95,957     96,607     71,490
+hold buffers                     3,188      2,988      2,857      3,009
+SLVT share                       11.4%      11.8%      26.7%      8.2%
+tile density at placement        47.9 to    48.5 to    48.8 to    41.7 to
+                                 49.1%      49.5%      49.9%      44.4%
 ================================ ========== ========== ========== ==========
 
-Release 1.3.1's sign-off run gave setup +18.1 ps at SS, hold +7.8 ps at FF,
-165.8 mW on the workload and a static drop of 2.06%.
+Release 1.3.1's hold at FF is the thinnest: +0.4 ps from steer_tlast to the
+steering loader's last-beat register, whose port buffer the repairs hold.
+It holds at the steering inputs' minimum input delay of 0 (Port timing):
+steer_tlast must not change earlier than that at the pin.
 
 Estimates and what was not run
 ------------------------------

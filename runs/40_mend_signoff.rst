@@ -91,3 +91,6 @@ What was not run or did not finish
   not run.
 * The power reports of releases 1.3.1 and 3.0.1 need their sign-off runs'
   reports.
+
+Runs 44 to 47 (44_mend_signoff.rst) hold release 1.3.1's port buffers and
+sign off the four releases.

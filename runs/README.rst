@@ -56,6 +56,10 @@ run commit or state                         stage reached WNS   TNS hold overflo
 41  36fd9eb, release 1.4.1, make signoff    GDS, killed   -     -   -    0        0         63,867
 42  36fd9eb, release 2.0.1, own checks      GDS           -     -   -    0        0         63,867
 43  ab0f274, release 3.0.1, make signoff    GDS, killed   -     -   -    0        0         57,485
+44  8faa486, release 3.0.1, make signoff    GDS, sign-off +15.1 0   +4.3 0        0         57,485
+45  468d4b5, release 1.3.1, make signoff    GDS, sign-off +15.3 0   +0.4 0        0         63,867
+46  d22fd62, release 1.4.1, make signoff    GDS, sign-off +17.4 0   +3.6 0        0         63,867
+47  d22fd62, release 2.0.1, make signoff    GDS, sign-off +5.7  0   +3.2 0        0         63,867
 === ======================================= ============= ===== === ==== ======== ========= ======
 
 Runs 01 to 06 place the netlist with sha256 prefix dba3eec (78,723 cells),
@@ -133,10 +137,18 @@ column stands for both outlines. Runs 40 to 43 built them on clean clones;
 run 40's sign-off run failed on one item, and runs 41 and 43's were killed
 for memory, so their WNS and hold are left out (``40_mend_signoff.rst``,
 excerpt ``40_signoff_131.json``). ``40_final_def.sha256`` to
-``43_final_def.sha256`` hold their final DEFs, which CI rebuilds. The
-pictures ``doc/dml_doa_131.png``, ``doc/dml_doa_lp.png``,
-``doc/dml_doa_1g6.png`` and ``doc/dml_doa_4l.png`` are those of runs 40 to 43
-(``make 131-picture`` and the like).
+``43_final_def.sha256`` hold their final DEFs. Runs 44 to 47 signed off
+releases 3.0.1, 1.3.1, 1.4.1 and 2.0.1 on clean clones; run 45 laid out
+release 1.3.1 anew with its port buffers held through the repairs, and runs
+44, 46 and 47 built the DEFs of runs 43, 41 and 42 again
+(``44_mend_signoff.rst``, excerpts ``44_signoff_4l.json``,
+``45_signoff_131.json``, ``46_signoff_lp.json`` and ``47_signoff_1g6.json``).
+CI rebuilds the DEFs of ``45_final_def.sha256`` (release 1.3.1) and
+``41_final_def.sha256`` to ``43_final_def.sha256``. The pictures
+``doc/dml_doa_131.png`` (run 45), ``doc/dml_doa_lp.png``,
+``doc/dml_doa_1g6.png`` and ``doc/dml_doa_4l.png`` (runs 41 to 43, whose
+DEFs runs 46, 47 and 44 signed off) come from ``make 131-picture`` and the
+like.
 
 Runs 28 to 32 lay out release 1.4, the low-power revision, in the working
 folder; their WNS and hold are the flow's extracted timing but for runs 28
@@ -153,10 +165,13 @@ release 1.2, ``doc/dml_doa_1g6.png`` is the 1.6 GHz grade's (run 27,
 and 3.0.1.
 
 ``signoff.csv`` holds the figures of run 20's sign-off runs of releases 1.0
-and 1.1, run 21's of release 1.2, run 22's of release 1.3 and run 27's of
-the 1.6 GHz grade, run 33's of release 1.4 and run 38's of release 3.0,
-written by ``signoff run
---record`` (make signoff SIGNOFF_FLAGS=--record). ``22_final_def.sha256``
+and 1.1 (dml_doa, dml_doa_eco1), run 21's of release 1.2 (dml_doa_spare),
+run 22's of release 1.3 (dml_doa_eco2), run 45's of release 1.3.1
+(dml_doa_131), run 46's of release 1.4.1 (dml_doa_lp), run 47's of release
+2.0.1 (dml_doa_1g6) and run 44's of release 3.0.1 (dml_doa_4l), written by
+``signoff run --record`` (make signoff SIGNOFF_FLAGS=--record); the rows of
+runs 27, 33 and 38 (releases 2.0, 1.4 and 3.0) are in its history.
+``22_final_def.sha256``
 holds release 1.3's final DEF for the DEF check, ``27_final_def.sha256``
 the grade's, ``33_final_def.sha256`` release 1.4's and
 ``38_final_def.sha256`` release 3.0's.
@@ -165,7 +180,8 @@ the grade's, ``33_final_def.sha256`` release 1.4's and
 ``22_signoff_eco2.json``, ``25_signoff_1g6_partial.json`` (every check but
 the function group), ``27_signoff_1g6.json`` and ``27_signoff_eco2.json``
 (make signoff-1.3 after run 27), ``31_signoff_lp.json`` and
-``33_signoff_lp.json`` and ``38_signoff_4l.json`` are short excerpts of the
+``33_signoff_lp.json``, ``38_signoff_4l.json``, ``40_signoff_131.json`` and
+``44_signoff_4l.json`` to ``47_signoff_1g6.json`` are short excerpts of the
 sign-off runs' report.json (verdict, figures, each check's status and its failing items),
 written by ``scripts/signoff_excerpt.py``, and ``22_bench_release.json`` is
 the excerpt of the release 1.3 bench on the release 1.2 RTL, which fails as
