@@ -110,6 +110,11 @@ fde11b4     release 1.4 beside the flow and the grade (flow   10.1
 51bcc6f     release 3.0 beside the flow, the grade and        9.8
             release 1.4 (flow 5 threads, grade 3, revision 3,
             derivative 4)
+9b390e2     releases 1.3.1, 1.4.1, 2.0.1 and 3.0.1 with the   17.5
+            register-read mend: release 1.3.1's flow in place
+            of the ECO 2 chain, the derivative's bench
+            (``--only lock,design,bench`` at 4 lanes), the
+            four DEF checks
 =========== ================================================= =========
 
 At 4911103 the function check took 11.3 minutes (its mutants 10.6), the flow
@@ -144,6 +149,18 @@ its equivalence check last), the function check at 6.4, the grade's steps at
 ended with ECO 2's equivalence check at 9.8. The derivative's final DEF
 equalled run 38's at 4 threads. No check was left out, and the four layouts
 and the function check share the 15 cores.
+
+With the mended releases (9b390e2, on a clean clone with an empty home and
+nothing else running), CI took 17.5 minutes: the
+derivative's steps ended after 14.2 minutes, its bench run at 4 lanes
+taking 3.4 of them (202 s, of which the simulations 56 s), the function
+check at 14.8 (its bench 451 s, of which the simulations 54 s), the grade's
+steps at 15.8 and release 1.4.1's at 17.6, last. Every release's final DEF
+equalled its signed-off one. The bench simulations took 54 s here, beside
+the layouts, against 36 s in run 45 alone. How much of the growth from 9.8
+minutes comes from release 1.3.1's whole flow in place of ECO 2's chain,
+from the derivative's bench and from the machine's load on the day was not
+measured apart.
 
 ``make signoff`` runs outside CI. It signs off the four releases in turn
 (``make signoff-1.3.1``, ``make signoff-1.4.1``, ``make signoff-2.0.1`` and
