@@ -115,6 +115,7 @@ fde11b4     release 1.4 beside the flow and the grade (flow   10.1
             of the ECO 2 chain, the derivative's bench
             (``--only lock,design,bench`` at 4 lanes), the
             four DEF checks
+830007b     the same, documents only changed                  14.8
 =========== ================================================= =========
 
 At 4911103 the function check took 11.3 minutes (its mutants 10.6), the flow
@@ -161,6 +162,9 @@ the layouts, against 36 s in run 45 alone. How much of the growth from 9.8
 minutes comes from release 1.3.1's whole flow in place of ECO 2's chain,
 from the derivative's bench and from the machine's load on the day was not
 measured apart.
+Timed again on a clean clone of 830007b (documents only beyond 9b390e2),
+alone, CI passed in 14.8 minutes, so runs of the same steps vary by some
+three minutes here.
 
 ``make signoff`` runs outside CI. It signs off the four releases in turn
 (``make signoff-1.3.1``, ``make signoff-1.4.1``, ``make signoff-2.0.1`` and
