@@ -72,9 +72,9 @@ up to that one is accepted and thrown away.
 
 The block buffers 64 detections. det_tready is low while 64 detections wait
 in the buffer, and rises when the oldest one has been read into the
-estimator. It may also be low for single cycles while 63 wait and the next
-beat could complete the 64th, and is high otherwise outside a reset. A detection is taken into the estimator at most once and in
-arrival order.
+estimator. It may also be low for single cycles while 63 wait, and is high
+otherwise outside a reset. A detection is taken into the estimator at most
+once and in arrival order.
 
 Steering load (``steer_``, clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
